@@ -557,15 +557,17 @@ reference.
        Hold is left to the stages with a built tree.
    * - clock tree
      - 3% (27 ps)
-     - 6 ps in csm_part, 0 ps in csm_top
+     - 12 ps in csm_part, 6 ps in csm_top
      - Detours and coupling after routing are expected to cost up to 3%.
        Hold inside a partition placed in the top is expected to be 4 to
        6 ps worse than in the partition alone, because of the top's clock
        arrival and port slews (an estimate that the flat timing check must
-       confirm), so the partition is repaired to 6 ps.
+       confirm). The partition is repaired to 12 ps, because repair to 6 ps
+       left only 0.4 ps at sign-off (run r06). The top keeps 6 ps for its
+       paths into the partitions.
    * - global route
      - 2% (18 ps)
-     - 6 ps in csm_part, 0 ps in csm_top
+     - 12 ps in csm_part, 6 ps in csm_top
      - An endpoint that meets its margin after global route must not fail
        at sign-off. The layer RC is held within 10% of extraction, and wire
        is at most about 20% of a long path's delay, so the error is at most

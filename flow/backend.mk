@@ -13,10 +13,10 @@ else
 PLACE_FROM := place
 endif
 
-# Detailed routing takes 4 threads while a placement runs on the machine and
-# 8 otherwise. Only one detailed route may run at a time, so the route and
-# ECO stages wait on a lock in the build folder.
-ROUTE_THREADS ?= $(shell pgrep -f "openroad[.]bin.*place[.]tcl" > /dev/null && echo 4 || echo 8)
+# Detailed routing runs on a fixed 8 threads, so that a route repeats
+# exactly. Only one detailed route may run at a time, so the route and ECO
+# stages wait on a lock in the build folder.
+ROUTE_THREADS ?= 8
 ROUTE_LOCK    := flock build/.detailed_route.lock
 
 # make final ECO=1 builds the final views from the ECO database. ECO_SPEF
@@ -35,7 +35,7 @@ cts: $(PLACE_FROM)
 
 route: cts
 	@$(STAGE) 5_2_route "$(OUT)/5_2_route.odb $(OUT)/5_2_route.rpt" \
-	  flow/route.tcl flow/checks.tcl $(SETTINGS) $(OUT)/5_1_cts.odb $(SDC) $(SETUP) $(BLOCK_LIBS) \
+	  flow/route.tcl flow/checks.tcl flow/endpoints.tcl $(SETTINGS) $(OUT)/5_1_cts.odb $(SDC) $(SETUP) $(BLOCK_LIBS) \
 	  -- $(ROUTE_LOCK) env ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl
 
 eco: route

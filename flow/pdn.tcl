@@ -67,11 +67,18 @@ if {[lsearch -index 0 $core_straps M7] >= 0} {
 # Memory grids
 # ============================================================================
 
+# The core straps stop this far from a macro. With the rows' own cut (the
+# macro halo) the last rail under a macro edge lay in the straps' gap and was
+# fed only along the rail from the straps beside the macro: 4.6 mV of VSS drop
+# in the partition's row under the directory macro (run r06). Half the row cut
+# takes the straps over that rail.
+set strap_halo [expr {$macro_halo / 2}]
+
 # The memories have their supply on M4, so M5 straps cross them.
 set memories [macro_masters fake*]
 if {$memories ne {}} {
   define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memories \
-    -halo [lrepeat 4 $macro_halo]
+    -halo [lrepeat 4 $strap_halo]
   add_straps memories $macro_straps
   add_pdn_connect -grid memories -layers {M4 M5}
   add_pdn_connect -grid memories -layers {M5 M6}
@@ -84,7 +91,7 @@ if {$memories ne {}} {
 set partitions [macro_masters csm_partition]
 if {$partitions ne {}} {
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partitions \
-    -halo [lrepeat 4 $macro_halo]
+    -halo [lrepeat 4 $strap_halo]
   add_straps partitions $block_straps
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid partitions -layers {M7 M8}

@@ -8,6 +8,7 @@ set out_dir $::env(OUT_DIR)
 source $::env(TECH_DIR)/setup.tcl
 source flow/$level.cfg.tcl
 source flow/checks.tcl
+source flow/endpoints.tcl
 set_thread_count $::env(THREADS)
 
 set start [clock seconds]
@@ -51,9 +52,12 @@ set block [ord::get_db_block]
 # Settings
 # ============================================================================
 
-# Setup and hold margins of this stage, in ps
+# Setup and hold margins of this stage, in ps. The partition keeps 12 ps of
+# hold: the plan's 6 ps at sign-off, and about 6 ps that hold inside a block
+# reads worse in flat timing than alone. The top keeps 6 for its own
+# registers' paths to the partitions.
 set setup_margin 18
-set hold_margin  [expr {$level eq "csm_part" ? 6 : 0}]
+set hold_margin  [expr {$level eq "csm_part" ? 12 : 6}]
 
 # Detailed routing starts only from a global route without overflow and
 # with setup and hold at least this close to met, in ps.
@@ -147,6 +151,7 @@ set hold_wns [expr {[sta::worst_slack_scene ff min] * 1e12}]
 set hold_tns [expr {[sta::total_negative_slack_scene_cmd ff min] * 1e12}]
 
 write_db $out_dir/5_2_grt.odb
+write_endpoint_slacks $out_dir/5_2_endpoints
 
 set report [open $out_dir/5_2_route.rpt w]
 puts $report "routing of $top_module ($level)\n"
