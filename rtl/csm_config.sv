@@ -48,12 +48,23 @@ module csm_config
   logic [15:0] sets;
   logic [15:0] drops;
   logic [15:0] requests;
+  logic        request_seen;
   logic [31:0] scratch;
   logic        write;
   logic [16:0] drops_sum;
 
   assign write     = cfg_valid & cfg_ready & cfg_write;
   assign drops_sum = {1'b0, drops} + {15'd0, drop_add};
+
+  // Requests are counted a cycle late, so the count's adder stays off the
+  // path from the request port.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_seen <= 1'b0;
+    end else begin
+      request_seen <= request_accepted;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -66,7 +77,7 @@ module csm_config
       if (set_stored) begin
         sets <= sets + 16'd1;
       end
-      if (request_accepted) begin
+      if (request_seen) begin
         requests <= requests + 16'd1;
       end
       if (write & cfg_address == ADDR_DROPS) begin

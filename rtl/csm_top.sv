@@ -372,14 +372,26 @@ module csm_top
   // ==========================================================================
 
   // The partitions see the core reset two cycles late, through the spine.
-  // Their transmit outputs are masked by the reset itself, so no beat leaves
-  // once the core domain is in reset.
+  // Their transmit outputs are masked by a register that the core reset
+  // clears at once, so no beat leaves once the core domain is in reset. The
+  // mask is released a cycle after the reset, while the partitions are still
+  // held, and its register stands near the ports, which lets the reset
+  // synchronizer stay beside core_rst_n.
   logic [3:0] part_tx;
+  logic       tx_enable;
 
-  assign wgt0_tx = part_tx[0] & core_reset_n;
-  assign wgt1_tx = part_tx[1] & core_reset_n;
-  assign wgt2_tx = part_tx[2] & core_reset_n;
-  assign wgt3_tx = part_tx[3] & core_reset_n;
+  always_ff @(posedge core_clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      tx_enable <= 1'b0;
+    end else begin
+      tx_enable <= 1'b1;
+    end
+  end
+
+  assign wgt0_tx = part_tx[0] & tx_enable;
+  assign wgt1_tx = part_tx[1] & tx_enable;
+  assign wgt2_tx = part_tx[2] & tx_enable;
+  assign wgt3_tx = part_tx[3] & tx_enable;
 
   csm_partition u_part0 (
     .core_clk    (core_clock),
