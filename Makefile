@@ -15,7 +15,7 @@ STAGE   := flow/stage.sh
 # Flow
 # ============================================================================
 
-.PHONY: tech synth floorplan pdn place abstract place-all check-floorplan early flow-selftest
+.PHONY: tech synth floorplan pdn place abstract place-all signoff check-floorplan early flow-selftest
 
 # A netlist given on the command line is taken as it is, without synthesis.
 NETLIST  ?= $(OUT)/1_synth.v
@@ -71,23 +71,35 @@ place: pdn
 	    -- env MODE=$$mode $(OPENROAD) flow/check_place.tcl || exit 1; \
 	done
 
-# One session a corner, so that no view gets another corner's arcs.
-abstract: place
+# One session a corner, so that no view gets another corner's arcs. The
+# views come from the placed partition, or with ABSTRACT_FROM=final from the
+# routed one and its extracted parasitics.
+ABSTRACT_FROM ?= final
+ABSTRACT_DB   := $(if $(filter final,$(ABSTRACT_FROM)),$(OUT)/6_final.odb,$(OUT)/4_place.odb)
+abstract_spef  = $(if $(filter final,$(ABSTRACT_FROM)),$(OUT)/6_final.$(1).spef)
+
+abstract: $(ABSTRACT_FROM)
 	@test $(LEVEL) = csm_part || { echo "abstract: only csm_part is hardened" >&2; exit 1; }
 	@$(STAGE) abstract_SS "$(OUT)/csm_partition_SS.lib $(OUT)/csm_partition.lef" \
-	  flow/abstract.tcl $(SETTINGS) $(OUT)/4_place.odb $(SDC) $(SETUP) \
-	  -- env CORNER=SS $(OPENROAD) flow/abstract.tcl
+	  flow/abstract.tcl $(SETTINGS) $(ABSTRACT_DB) $(call abstract_spef,SS) $(SDC) $(SETUP) \
+	  -- env CORNER=SS INPUT_DB=$(ABSTRACT_DB) SPEF=$(call abstract_spef,SS) $(OPENROAD) flow/abstract.tcl
 	@$(STAGE) abstract_FF $(OUT)/csm_partition_FF.lib \
-	  flow/abstract.tcl $(SETTINGS) $(OUT)/4_place.odb $(SDC) $(SETUP) \
-	  -- env CORNER=FF $(OPENROAD) flow/abstract.tcl
+	  flow/abstract.tcl $(SETTINGS) $(ABSTRACT_DB) $(call abstract_spef,FF) $(SDC) $(SETUP) \
+	  -- env CORNER=FF INPUT_DB=$(ABSTRACT_DB) SPEF=$(call abstract_spef,FF) $(OPENROAD) flow/abstract.tcl
 	@$(STAGE) abstract_TT $(OUT)/csm_partition_TT.lib \
-	  flow/abstract.tcl $(SETTINGS) $(OUT)/4_place.odb $(SDC) $(SETUP) \
-	  -- env CORNER=TT $(OPENROAD) flow/abstract.tcl
+	  flow/abstract.tcl $(SETTINGS) $(ABSTRACT_DB) $(call abstract_spef,TT) $(SDC) $(SETUP) \
+	  -- env CORNER=TT INPUT_DB=$(ABSTRACT_DB) SPEF=$(call abstract_spef,TT) $(OPENROAD) flow/abstract.tcl
 
 place-all:
 	$(MAKE) place LEVEL=csm_part
 	$(MAKE) abstract LEVEL=csm_part
 	$(MAKE) place LEVEL=csm_top
+
+# Both levels to GDS with their ECO stages, sign-off of each and the
+# project's own checks on the final layouts. It takes hours and runs outside
+# CI.
+signoff:
+	@env THREADS=$(THREADS) bash flow/signoff.sh
 
 # Holds the placed design and the settings to the floorplan and scan targets.
 # CHECK_SETTINGS names another settings file, such as a case under tests/cases.

@@ -16,14 +16,23 @@ foreach file $::lib_files($corner) {
   read_liberty $file
 }
 
-read_db $out_dir/4_place.odb
+read_db $::env(INPUT_DB)
+source $::rc_file
+
+# A routed database comes with its extracted parasitics and a built tree,
+# whose insertion delay the views must carry.
+if {$::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+  set ::clock_tree_built 1
+}
 
 # The views leave out the driving cell, which write_timing_model would add to
 # every arc.
 set ::abstract_view 1
 read_sdc constraints/$level.func.sdc
-source $::rc_file
-estimate_parasitics -placement
+if {$::env(SPEF) eq ""} {
+  estimate_parasitics -placement
+}
 
 set view $out_dir/${top_module}_$corner.lib
 write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $view
@@ -37,7 +46,7 @@ if {$corner eq "SS"} {
 # ============================================================================
 
 set report [open $out_dir/abstract_$corner.rpt w]
-puts $report "timing view of $top_module at $corner from the placed database\n"
+puts $report "timing view of $top_module at $corner from $::env(INPUT_DB)\n"
 puts $report [format "%-12s %s" view $view]
 puts $report [format "%-12s %d bytes" size [file size $view]]
 
