@@ -159,18 +159,9 @@ set core_north         [expr {$die_height - $core_margin_y}]
 # The flops (70 um2) fill about 40% of the box and their own gates the rest.
 set station_box        [list [expr {$die_width / 2 - 10.0}] $spine_floor [expr {$die_width / 2 + 10.0}] $core_north]
 
-# The core reset synchronizer and the bypass gates that drive core_reset_n
-# are held where its two port paths have about equal slack: req_ready at the
-# west edge (output delay 450 ps) and wgt3_tx at x = 576 um (360 ps).
-#   synchronizer at x =  37 um    wgt3_tx  -23 ps, req_ready not critical
-#   synchronizer at x = 340 um    wgt3_tx  +58 ps, req_ready -76 ps
-#   synchronizer at x = 225 um    wgt3_tx   +1 ps, req_ready +12 ps
-set reset_box          [list 223.5 $spine_floor 226.5 $core_north]
-
 # box, flops by name, nets whose driving gates join them
 set held_groups [list \
-  [list $station_box {u_spine_stage.*}     {}] \
-  [list $reset_box   {u_core_reset_sync.*} {core_reset_n}] \
+  [list $station_box {u_spine_stage.*} {}] \
 ]
 
 # Keep-outs for global placement only, so that nothing but the held cells
@@ -179,7 +170,7 @@ set held_groups [list \
 # tx port.
 set placement_keepouts {}
 set from $west_width
-foreach box [list $reset_box $station_box] {
+foreach box [list $station_box] {
   lappend placement_keepouts [list $from $spine_top [lindex $box 0] $core_north]
   set from [lindex $box 2]
 }
@@ -196,6 +187,13 @@ for {set g 0} {$g < 4} {incr g} {
   }
 }
 lappend placement_keepouts [list $from $core_margin_y $core_east $partition_y]
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Loads of the core clock net west of this line hang on the west trunk.
+set register_trunk [list core_clock [expr {$west_width + 12.0}]]
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -59,9 +59,12 @@ set sram_sizes      {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6
 # Sizes tried on the delay buffers in front of the ungated registers
 set chain_sizes     {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
-# Setup and hold margins of this stage, in ps
+# Setup and hold margins of this stage, in ps. The partition keeps 12 ps of
+# hold: the plan's 6 ps at sign-off, and about 6 ps that hold inside a block
+# reads worse in flat timing than alone. The top keeps 6 for its own
+# registers' paths to the partitions.
 set setup_margin    27
-set hold_margin     [expr {$level eq "csm_part" ? 6 : 0}]
+set hold_margin     [expr {$level eq "csm_part" ? 12 : 6}]
 
 # ============================================================================
 # Tree queries
@@ -97,7 +100,7 @@ proc group_of {iterm} {
     if {[is_gate $inst]} {
       return [$inst getName]
     }
-    if {![is_tree_buffer $inst]} {
+    if {![is_tree_buffer $inst] || [string match clkbuf_tap_* [$inst getName]]} {
       return [list root [$net getName]]
     }
     set net [[$inst findITerm A] getNet]
@@ -230,6 +233,24 @@ foreach pin [all_registers -clock_pins] {
 puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
 
 # ============================================================================
+# Partition clock pins
+# ============================================================================
+
+# The tree builder would also pad the top's registers to the partitions'
+# insertion delay behind a slow macro tree (registers at 830 to 920 ps at SS,
+# the partition pins at 590 to 620). The partition clock pins come off the
+# net here and get a trunk of their own once the register tree is built.
+set block_clocks {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set master [[$iterm getInst] getMaster]
+  if {![$master isBlock] || [$master getName] in $sram_masters} continue
+  lappend block_clocks [list $iterm [$iterm getNet] [get_name [lindex [get_property $pin clocks] 0]]]
+  $iterm disconnect
+}
+puts "cts: [llength $block_clocks] partition clock pins taken off the tree"
+
+# ============================================================================
 # Clock roots
 # ============================================================================
 
@@ -275,13 +296,130 @@ if {$clock_roots ne {}} {
 # Clock tree
 # ============================================================================
 
+# ============================================================================
+# Register trunk
+# ============================================================================
+
+proc place_at {inst x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc new_buffer {master name in_net} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  [$buffer findITerm A] connect $in_net
+  [$buffer findITerm Y] connect $out
+  return $buffer
+}
+
+proc output_net {buffer} {
+  [$buffer findITerm Y] getNet
+}
+
+# A chain of trunk buffers from a net to a point, along the lane at lane_y,
+# the first at the start and one for every trunk_spacing um after it.
+# Returns the last buffer.
+proc trunk_chain {net name from_x to_x lane_y} {
+  global trunk_buffer trunk_spacing
+  set stages [expr {max(1, int(ceil(abs($to_x - $from_x) / $trunk_spacing)))}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set buffer [new_buffer $trunk_buffer ${name}_$stage $net]
+    place_at $buffer [expr {$from_x + ($to_x - $from_x) * ($stage - 1) / $stages}] $lane_y
+    set net [output_net $buffer]
+  }
+  puts [format "cts: trunk %s, %.0f um in %d stages" $name [expr {abs($to_x - $from_x)}] $stages]
+  return $buffer
+}
+
+set trunk_buffer  BUFx16f_ASAP7_75t_L
+set trunk_spacing 80.0
+set clock_nets    {}
+set dbu           [$block getDbUnitsPerMicron]
+
+# The top's registers sit at the west end, 300 um from the clock root at the
+# middle of the north edge. The tree builder left that distance to one weak
+# wire from the clock multiplexer (registers at 530 ps at SS). Registers at
+# the west end get a trunk of their own along the spine strip, and the few
+# near the middle (the spine station) stay on the root net, behind a tap
+# buffer of their own.
+if {[info exists register_trunk]} {
+  lassign $register_trunk clock west_limit
+  foreach root $clock_roots {
+    set net [[$root findITerm Y] getNet]
+    if {[$net getName] ne $clock} continue
+    lassign [$root getLocation] root_x root_y
+    set root_x [expr {$root_x / double($dbu)}]
+    set lane_y [expr {$spine_top + 1.5}]
+
+    set west {}
+    set middle {}
+    set west_x 0.0
+    set west_y 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {$x / double($dbu) < $west_limit} {
+        lappend west $iterm
+        set west_x [expr {$west_x + $x / double($dbu)}]
+        set west_y [expr {$west_y + $y / double($dbu)}]
+      } else {
+        lappend middle $iterm
+      }
+    }
+    set west_x [expr {$west_x / [llength $west]}]
+    set west_y [expr {$west_y / [llength $west]}]
+
+    set last [trunk_chain $net clkbuf_trunk_west $root_x $west_x $lane_y]
+    set tap [new_buffer $trunk_buffer clkbuf_tap_west [output_net $last]]
+    place_at $tap $west_x $west_y
+    foreach iterm $west {
+      $iterm connect [output_net $tap]
+    }
+    lappend clock_nets [output_net $tap]
+
+    set tap [new_buffer $trunk_buffer clkbuf_tap_middle $net]
+    place_at $tap $root_x $lane_y
+    foreach iterm $middle {
+      $iterm connect [output_net $tap]
+    }
+    lappend clock_nets [output_net $tap]
+    puts [format "cts: %d loads of %s behind the west trunk, %d at the middle" [llength $west] $clock [llength $middle]]
+  }
+  detailed_placement
+}
+
+# With a net list, the tree builder leaves the trunk alone, and builds a tree
+# on a gated net only if it is listed.
+if {$clock_nets ne {}} {
+  foreach root $clock_roots {
+    set net [[$root findITerm Y] getNet]
+    if {[lsearch -exact [lmap n $clock_nets {$n getName}] [$net getName]] < 0 && [$net getName] ne [lindex $register_trunk 0]} {
+      lappend clock_nets $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[is_gate $inst]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated ne "NULL"} {
+        lappend clock_nets $gated
+      }
+    }
+  }
+}
+
 repair_clock_inverters
 
-clock_tree_synthesis \
-  -root_buf $clock_buffer \
-  -buf_list [list $clock_buffer] \
-  -sink_clustering_enable \
-  -repair_clock_nets
+set tree_options [list -root_buf $clock_buffer -buf_list [list $clock_buffer] \
+  -sink_clustering_enable -repair_clock_nets]
+if {$clock_nets ne {}} {
+  lappend tree_options -clk_nets [join [lmap net $clock_nets {$net getName}] " "]
+  puts "cts: tree built on [llength $clock_nets] nets"
+}
+clock_tree_synthesis {*}$tree_options
 
 set_propagated_clock [all_clocks]
 foreach root $clock_roots {
@@ -337,9 +475,38 @@ proc root_chain {net} {
 # Whole delay buffers come out of a late ungated group while that brings it
 # nearer the mean, and the chain is then resized one buffer at a time.
 proc balance_root {groups group} {
-  global means balance_tolerance chain_sizes
-  set chain [root_chain [[ord::get_db_block] findNet [lindex $group 1]]]
+  global means balance_tolerance chain_sizes delay_buffers
+  set net [[ord::get_db_block] findNet [lindex $group 1]]
+  set chain [root_chain $net]
   set target [goal $group]
+
+  # An early group behind a trunk tap gets delay buffers below the tap. A
+  # group on a clock root net is left alone, since its buffers would delay
+  # every trunk.
+  set count 0
+  set driver [driver_of $net]
+  set tapped [expr {$driver ne {} && [string match clkbuf_tap_* [[$driver getInst] getName]]}]
+  while {$tapped && [dict get $means $group] < $target - $balance_tolerance && $count < 8} {
+    set driver [[driver_of $net] getInst]
+    set name "clkbuf_balance_[regsub -all {[^A-Za-z0-9]} [lindex $group 1] _]_$count"
+    set buffer [buffer_loads $net [lindex $delay_buffers 0] $name [$driver getLocation]]
+    set behind [[$buffer findITerm Y] getNet]
+    set best {}
+    foreach master $delay_buffers {
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      refresh [list $net $behind]
+      set means [group_means $groups]
+      if {$best eq {} || [off_target $group] < [lindex $best 0]} {
+        set best [list [off_target $group] $master]
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    refresh [list $net $behind]
+    set means [group_means $groups]
+    puts [format "cts: %s early, %s added below the tap, %.1f ps off" [lindex $group 1] [lindex $best 1] [lindex $best 0]]
+    set net $behind
+    incr count
+  }
   while {[dict get $means $group] > $target + $balance_tolerance && [llength $chain] > 1} {
     set buffer [lindex $chain 0]
     set mean [dict get $means $group]
@@ -556,6 +723,141 @@ set means  [group_means $groups]
 set target [register_means $groups $means]
 foreach pair $sram_clocks {
   tap_sram {*}$pair
+}
+
+# ============================================================================
+# Partition trunk
+# ============================================================================
+
+# Insertion delay of the partitions' registers behind their clock pin, from
+# the slow view
+proc block_insertion {} {
+  set channel [open [lindex $::block_libs(SS) 0]]
+  set text [read $channel]
+  close $channel
+  if {![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)} $text -> value]} {
+    error "cts: no max_clock_tree_path in [lindex $::block_libs(SS) 0]"
+  }
+  return $value
+}
+
+# Buffers that move every load of a net but the named ones behind them
+proc delay_loads {net master name keep} {
+  set block [ord::get_db_block]
+  set driver [driver_of $net]
+  set behind [odb::dbNet_create $block ${name}_net]
+  $behind setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver && [$iterm getInst] ni $keep} {
+      $iterm connect $behind
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $behind
+  return $buffer
+}
+
+if {$block_clocks ne {}} {
+  set insertion      [block_insertion]
+  set partition_lead 40.0
+
+  # The trunks run along the spine strip, just above the partitions' north
+  # edges, from the clock root.
+  set root_net  [lindex $block_clocks 0 1]
+  set root_cell [[driver_of $root_net] getInst]
+  lassign [$root_cell getLocation] root_x root_y
+  set root_x [expr {$root_x / double($dbu)}]
+  set root_y [expr {$root_y / double($dbu)}]
+  set lane_y [expr {$spine_top + 1.5}]
+  set trunk_roots {}
+  foreach entry $block_clocks {
+    lassign $entry iterm net clock
+    set name [regsub -all {[^A-Za-z0-9]} [[$iterm getInst] getName] _]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set last [trunk_chain $root_net clkbuf_trunk_$name $root_x [expr {$pin_x / double($dbu)}] $lane_y]
+    lappend trunk_roots [$block findInst clkbuf_trunk_${name}_1]
+    set pin_buffer [new_buffer $trunk_buffer clkbuf_pin_$name [output_net $last]]
+    place_at $pin_buffer [expr {$pin_x / double($dbu)}] $lane_y
+    $iterm connect [output_net $pin_buffer]
+  }
+
+  proc block_arrivals {} {
+    set arrivals {}
+    foreach entry $::block_clocks {
+      set iterm [lindex $entry 0]
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend arrivals [late_arrival $pin]
+    }
+    return $arrivals
+  }
+
+  estimate_parasitics -placement
+  set means  [group_means $groups]
+  set target [register_means $groups $means]
+  set goal   [expr {[dict get $target core_clk] - $insertion}]
+  set arrivals [block_arrivals]
+  puts [format "cts: partition pins at %s ps, registers at %.1f ps, insertion %.1f ps" \
+    [join [lmap a $arrivals {format %.1f $a}] " "] [dict get $target core_clk] $insertion]
+
+  # Registers that are early against the latest partition get delay buffers
+  # between the clock root and their tree. The reset ports' bound counts
+  # from the registers' mean arrival, so the latest partition may stay up
+  # to partition_lead ps behind rather than delay every register.
+  set late [tcl::mathfunc::max {*}$arrivals]
+  set count 0
+  while {$late > $goal + $partition_lead && $count < 12} {
+    set before $goal
+    set buffer [delay_loads $root_net [lindex $delay_buffers end] clkbuf_register_delay_$count $trunk_roots]
+    place_at $buffer $root_x [expr {$root_y - 1.0}]
+    set best {}
+    foreach master $delay_buffers {
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      set means  [group_means $groups]
+      set target [register_means $groups $means]
+      set goal   [expr {[dict get $target core_clk] - $insertion}]
+      set late   [tcl::mathfunc::max {*}[block_arrivals]]
+      set off [expr {abs($late - $goal)}]
+      if {$best eq {} || $off < [lindex $best 0]} {
+        set best [list $off $master]
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    estimate_parasitics -placement
+    set means  [group_means $groups]
+    set target [register_means $groups $means]
+    set goal   [expr {[dict get $target core_clk] - $insertion}]
+    set late   [tcl::mathfunc::max {*}[block_arrivals]]
+    puts [format "cts: register tree delayed by %s, goal for the partition pins %.1f ps" [lindex $best 1] $goal]
+    incr count
+  }
+
+  # Early partitions get a delay buffer in front of their clock pin.
+  foreach entry $block_clocks {
+    set iterm [lindex $entry 0]
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set count 0
+    while {[late_arrival $pin] < $goal - $balance_tolerance && $count < 6} {
+      set net [$iterm getNet]
+      set buffer [delay_loads $net [lindex $delay_buffers 0] clkbuf_trunk_delay_[regsub -all {[^A-Za-z0-9]} [[$iterm getInst] getName] _]_$count {}]
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      place_at $buffer [expr {$pin_x / double($dbu)}] $lane_y
+      set best {}
+      foreach master $delay_buffers {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        refresh [list $net [output_net $buffer]]
+        set off [expr {abs([late_arrival $pin] - $goal)}]
+        if {$best eq {} || $off < [lindex $best 0]} {
+          set best [list $off $master]
+        }
+      }
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+      refresh [list $net [output_net $buffer]]
+      incr count
+    }
+    puts [format "cts: %s clock pin at %.1f ps, goal %.1f ps" [[$iterm getInst] getName] [late_arrival $pin] $goal]
+  }
 }
 
 global_connect
