@@ -131,6 +131,8 @@ flow-selftest:
 # ============================================================================
 
 -include flow/backend.mk
+-include flow/reports.mk
+-include flow/figures.mk
 
 # ============================================================================
 # Verification and landing checks

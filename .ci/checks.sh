@@ -59,6 +59,8 @@ step early_top       make early LEVEL=csm_top
 
 # the project's own checks fail on their bad cases
 step checks_selftest make checks-selftest
+step endpoint_selftest make endpoint-selftest
+step figures_selftest make figures-selftest
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]

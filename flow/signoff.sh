@@ -43,7 +43,7 @@ step top_signoff    sh -c "signoff run signoff/csm_top.toml -j $threads | tee $l
 step part_scan      make scan-shift LEVEL=csm_part SCAN_DB=build/csm_part/6_final.odb
 step top_scan       make scan-shift LEVEL=csm_top SCAN_DB=build/csm_top/6_final.odb
 step fourstate      make fourstate
-step flat_timing    make flat-timing THREADS=$threads
+step flat_timing    make -j4 flat-timing
 step part_endpoints make endpoint-check LEVEL=csm_part
 step top_endpoints  make endpoint-check LEVEL=csm_top
 step part_rc        make rc-correlation LEVEL=csm_part

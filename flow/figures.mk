@@ -1,0 +1,68 @@
+# ============================================================================
+# figures.mk : RC correlation, SLVT share and utilization reports
+# ============================================================================
+
+.PHONY: rc-correlation rc-fit slvt-share utilization figures-selftest
+
+REPORTS := $(BUILD)/reports
+FIGURES := env LEVEL=$(LEVEL) BUILD_DIR=$(BUILD) TECH_DIR=$(TECH)
+FIGURE  := openroad -no_init -exit
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+# The three SPEF files of a run hold the same typical values.
+RC_DB   ?= $(OUT)/6_final.odb
+RC_SPEF ?= $(OUT)/6_final.TT.spef
+
+rc-correlation: tech
+	@mkdir -p $(REPORTS)
+	@$(FIGURES) DB=$(RC_DB) SPEF=$(RC_SPEF) RC_FILE=$(TECH)/rc.tcl FIT=flow/rc_fit.tcl \
+	  REPORT=$(REPORTS)/$(LEVEL).rc.rpt TABLE=$(REPORTS)/$(LEVEL).rc.csv \
+	  $(FIGURE) flow/rc_correlation.tcl > $(REPORTS)/$(LEVEL).rc.log 2>&1 \
+	  || { tail -n 20 $(REPORTS)/$(LEVEL).rc.log >&2; exit 1; }
+	@sed -n '/^values/,/^$$/p' $(REPORTS)/$(LEVEL).rc.rpt
+
+# Refits flow/rc_fit.tcl from the tables that rc-correlation wrote for
+# each level.
+RC_TABLES ?= $(wildcard $(REPORTS)/csm_part.rc.csv $(REPORTS)/csm_top.rc.csv)
+
+rc-fit: tech
+	@test -n "$(RC_TABLES)" || { echo "rc-fit: no tables, run make rc-correlation first" >&2; exit 1; }
+	python3 flow/fit_rc.py --rc $(TECH)/rc.tcl --out flow/rc_fit.tcl $(RC_TABLES)
+
+SLVT_DB ?= $(OUT)/6_final.odb
+
+slvt-share: tech
+	@mkdir -p $(REPORTS)
+	@$(FIGURES) DB=$(SLVT_DB) REPORT=$(REPORTS)/$(LEVEL).slvt.rpt \
+	  $(FIGURE) flow/slvt_share.tcl > $(REPORTS)/$(LEVEL).slvt.log 2>&1 \
+	  || { tail -n 20 $(REPORTS)/$(LEVEL).slvt.log >&2; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(REPORTS)/$(LEVEL).slvt.rpt
+
+# UTIL_BAND is low and high in percent. Empty takes the settings' range.
+# The band holds the placed design. The final database is reported against
+# a band of 0 to 100, because the tree, hold buffers and repair add to the
+# placed density after the floorplan has been sized.
+UTIL_BAND ?=
+
+utilization: tech
+	@mkdir -p $(REPORTS)
+	@rm -f $(REPORTS)/$(LEVEL).util.rpt
+	@status=0; \
+	for stage in 4_place 6_final; do \
+	  band="$(UTIL_BAND)"; [ $$stage = 6_final ] && band="0 100"; \
+	  $(FIGURES) DB=$(OUT)/$$stage.odb BAND="$$band" REPORT=$(REPORTS)/$(LEVEL).util.rpt \
+	    $(FIGURE) flow/utilization.tcl > $(REPORTS)/$(LEVEL).util.$$stage.log 2>&1 \
+	    || { tail -n 5 $(REPORTS)/$(LEVEL).util.$$stage.log >&2; status=1; }; \
+	done; \
+	grep -E '^(PASS|FAIL)' $(REPORTS)/$(LEVEL).util.rpt; \
+	exit $$status
+
+# ============================================================================
+# Self-test
+# ============================================================================
+
+figures-selftest: tech
+	@env BUILD_DIR=$(BUILD) TECH_DIR=$(TECH) sh flow/figures_selftest.sh $(BUILD)/checks/figures

@@ -1,0 +1,140 @@
+# ============================================================================
+# reports.mk : flat timing, clock skew and endpoint check targets
+# ============================================================================
+
+.PHONY: flat-timing endpoint-check reports-selftest endpoint-selftest flat-selftest reports-force
+
+REPORTS ?= $(BUILD)/reports
+FLAT    := $(REPORTS)/flat
+
+# ============================================================================
+# Flat timing and clock skew
+# ============================================================================
+
+# Both levels as sign-off exported and extracted them, or with FLAT_FROM=flow
+# as the flow wrote them. A % in a SPEF name stands for the corner.
+FLAT_FROM ?= signoff
+ifeq ($(FLAT_FROM),flow)
+FLAT_TOP_NETLIST   ?= $(BUILD)/csm_top/6_final.v
+FLAT_TOP_SPEF      ?= $(BUILD)/csm_top/6_final.%.spef
+FLAT_BLOCK_NETLIST ?= $(BUILD)/csm_part/6_final.v
+FLAT_BLOCK_SPEF    ?= $(BUILD)/csm_part/6_final.%.spef
+else
+FLAT_TOP_NETLIST   ?= $(BUILD)/signoff/csm_top/layout/final.v
+FLAT_TOP_SPEF      ?= $(BUILD)/signoff/csm_top/parasitics/%.spef
+FLAT_BLOCK_NETLIST ?= $(BUILD)/signoff/csm_part/layout/final.v
+FLAT_BLOCK_SPEF    ?= $(BUILD)/signoff/csm_part/parasitics/%.spef
+endif
+
+# One sta session for each mode and corner, as sign-off times them. The TT
+# session measures the skew only. Each session is single-threaded, so
+# make -j4 runs four at a time.
+FLAT_SESSIONS := func_SS func_FF func_TT shift_SS shift_FF
+FLAT_CHECKED  := func_SS func_FF shift_SS shift_FF
+SKEW_CORNERS  := SS FF TT
+
+# A session always succeeds here and leaves its exit status behind, so that
+# every session runs and the reports show each result.
+$(FLAT)/%.status: reports-force
+	@mkdir -p $(FLAT)
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	rm -f $(FLAT)/flat_$*.rpt $(FLAT)/flat_$*.row; \
+	if [ $$mode = func ]; then rm -f $(FLAT)/skew_$$corner.rpt $(FLAT)/skew_$$corner.row; fi; \
+	echo "flat timing: $$mode mode at $$corner, log in $(FLAT)/flat_$*.log"; \
+	env MODE=$$mode CORNER=$$corner SKEW=$$([ $$mode = func ] && echo 1 || echo 0) \
+	  TOP=csm_top BLOCK=csm_partition TECH_DIR=$(TECH) OUT_DIR=$(FLAT) \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(subst %,$$corner,$(FLAT_TOP_SPEF)) \
+	  BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) BLOCK_SPEF=$(subst %,$$corner,$(FLAT_BLOCK_SPEF)) \
+	  SDC=constraints/csm_top.$$mode.sdc \
+	  sta -no_init -no_splash -exit flow/flat_timing.tcl > $(FLAT)/flat_$*.log 2>&1; \
+	echo $$? > $@
+
+reports-force:
+
+flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session).status)
+	@{ \
+	  echo "flat timing of csm_top through its partitions"; \
+	  echo; \
+	  printf '%-6s %-6s %-6s %10s %12s %9s  %s\n' mode corner check "WNS (ps)" "TNS (ps)" failing result; \
+	  for session in $(FLAT_CHECKED); do \
+	    if [ -f $(FLAT)/flat_$$session.row ]; then \
+	      set -- $$(cat $(FLAT)/flat_$$session.row); \
+	    else \
+	      set -- $${session%_*} $${session#*_} - - - -; \
+	    fi; \
+	    row=$$(printf '%-6s %-6s %-6s %10s %12s %9s' "$$@"); \
+	    if [ "$$(cat $(FLAT)/$$session.status)" = 0 ]; then result=passed; \
+	    else result="failed, see flat/flat_$$session.log"; fi; \
+	    echo "$$row  $$result"; \
+	  done; \
+	  for session in $(FLAT_CHECKED); do \
+	    echo; echo; \
+	    cat $(FLAT)/flat_$$session.rpt 2>/dev/null || echo "flat_$$session: no report, see flat/flat_$$session.log"; \
+	  done; \
+	} > $(REPORTS)/flat_timing.rpt
+	@{ \
+	  echo "core_clk skew across both levels, func mode"; \
+	  echo; \
+	  printf '%-6s %7s %13s %11s %9s %10s  %s\n' corner sinks "earliest (ps)" "latest (ps)" "skew (ps)" "limit (ps)" result; \
+	  for corner in $(SKEW_CORNERS); do \
+	    if [ -f $(FLAT)/skew_$$corner.row ]; then \
+	      set -- $$(cat $(FLAT)/skew_$$corner.row); \
+	      row=$$(printf '%-6s %7s %13s %11s %9s %10s' "$$@"); \
+	      if awk "BEGIN { exit !($$5 <= $$6) }"; then result=passed; else result=failed; fi; \
+	    else \
+	      row=$$(printf '%-6s %7s %13s %11s %9s %10s' $$corner - - - - -); \
+	      result="failed, see flat/flat_func_$$corner.log"; \
+	    fi; \
+	    echo "$$row  $$result"; \
+	  done; \
+	  for corner in $(SKEW_CORNERS); do \
+	    echo; echo; \
+	    cat $(FLAT)/skew_$$corner.rpt 2>/dev/null || echo "skew at $$corner: no report, see flat/flat_func_$$corner.log"; \
+	  done; \
+	} > $(REPORTS)/clock_skew.rpt
+	@sed -n '3,7p' $(REPORTS)/flat_timing.rpt
+	@echo
+	@sed -n '3,6p' $(REPORTS)/clock_skew.rpt
+	@failed=0; \
+	for session in $(FLAT_SESSIONS); do \
+	  if [ "$$(cat $(FLAT)/$$session.status)" != 0 ]; then \
+	    grep -h '^\[ERROR\]' $(FLAT)/flat_$$session.log || tail -n 5 $(FLAT)/flat_$$session.log; \
+	    failed=1; \
+	  fi; \
+	done; \
+	test $$failed = 0 || { echo "flat-timing: failed, reports in $(REPORTS)"; exit 1; }
+
+# ============================================================================
+# Endpoint check
+# ============================================================================
+
+# Global-route endpoints of one level against its sign-off run in func mode.
+# The margins come from flow/route.tcl.
+ENDPOINT_SIGNOFF ?= $(BUILD)/signoff/$(LEVEL)
+
+endpoint-check:
+	@python3 flow/endpoint_check.py $(LEVEL) \
+	  --setup-report $(BUILD)/$(LEVEL)/5_2_endpoints.setup.rpt \
+	  --hold-report $(BUILD)/$(LEVEL)/5_2_endpoints.hold.rpt \
+	  --setup-tsv $(ENDPOINT_SIGNOFF)/timing/func/SS/sta.tsv \
+	  --hold-tsv $(ENDPOINT_SIGNOFF)/timing/func/FF/sta.tsv \
+	  --route flow/route.tcl \
+	  --report $(REPORTS)/endpoints_$(LEVEL).rpt
+
+# ============================================================================
+# Self-tests
+# ============================================================================
+
+# Each report script must fail on its bad inputs. The endpoint cases need
+# only the files under tests/cases/endpoints. The flat cases run on the
+# routed partition.
+endpoint-selftest:
+	@sh flow/reports_selftest.sh endpoints $(REPORTS)/selftest
+
+flat-selftest:
+	@env TECH_DIR=$(TECH) FLAT_NETLIST=$(FLAT_BLOCK_NETLIST) FLAT_SPEF=$(subst %,SS,$(FLAT_BLOCK_SPEF)) \
+	  sh flow/reports_selftest.sh flat $(REPORTS)/selftest
+
+reports-selftest:
+	@env TECH_DIR=$(TECH) FLAT_NETLIST=$(FLAT_BLOCK_NETLIST) FLAT_SPEF=$(subst %,SS,$(FLAT_BLOCK_SPEF)) \
+	  sh flow/reports_selftest.sh all $(REPORTS)/selftest
