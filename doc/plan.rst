@@ -142,6 +142,24 @@ latency, so the top balances its registers against the partitions'. The
 balance point. The core_clk root is at the middle of the north edge, next to
 the spine station, so the four partitions are fed over similar distances.
 
+Each tree is built in parts. The clock gates of a root hang on one strong
+buffer and the ungated registers on another, and the tree builder works only
+below these taps and below each gate. Early groups of registers get delay
+buffers below their tap or gate, up to the mean arrival of the latest group,
+and each SRAM clock pin is hung on a tree net that arrives near that point.
+At the top, the west end's registers are fed by a chain of buffers along
+the spine strip, the spine station by a tap at the root, and each
+partition's clock pin by a chain of its own. A partition's chain ends at the
+top's balance point less the partition's insertion delay, taken from its
+slow timing view.
+
+The reset ports limit the clock latency. Their input delay counts from the
+registers' mean arrival and is half the period of their clock (452 ps for
+core_rst_n, 678 ps for csi_rst_n), while their bound of one core_clk period
+(904 ps) counts from the port without clock latency. The mean arrival at SS,
+plus the wire to the synchronizers, must therefore stay below about 450 ps
+for core_clk and 225 ps for csi_clk.
+
 4 Resets
 ========
 

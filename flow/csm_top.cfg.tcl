@@ -192,8 +192,10 @@ lappend placement_keepouts [list $from $core_margin_y $core_east $partition_y]
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Loads of the core clock net west of this line hang on the west trunk.
-set register_trunk [list core_clock [expr {$west_width + 12.0}]]
+# Loads of the core clock net within this distance in x of the clock root
+# (the spine station) keep a tap of their own. All others hang on the west
+# trunk.
+set register_trunk [list core_clock 60.0]
 
 # ----------------------------------------------------------------------------
 # Scan

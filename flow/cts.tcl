@@ -146,17 +146,22 @@ proc group_means {groups} {
   return $means
 }
 
-# Mean arrival of the registers of each clock
+# Balance point of each clock: the latest mean of its groups of at least 16
+# registers. Early groups can be delayed, while a late one can hardly be
+# sped up, so balancing to the mean of all left the largest gated group
+# 30 ps late inside the partition.
 proc register_means {groups means} {
   global group_clock
-  set sums [dict create]
-  set counts [dict create]
+  set points [dict create]
   dict for {group pins} $groups {
+    if {[llength $pins] < 16} continue
     set clock [dict get $group_clock $group]
-    dict set sums $clock [expr {([dict exists $sums $clock] ? [dict get $sums $clock] : 0.0) + [dict get $means $group] * [llength $pins]}]
-    dict incr counts $clock [llength $pins]
+    set mean [dict get $means $group]
+    if {![dict exists $points $clock] || $mean > [dict get $points $clock]} {
+      dict set points $clock $mean
+    }
   }
-  dict map {clock sum} $sums { expr {$sum / [dict get $counts $clock]} }
+  return $points
 }
 
 # Buffers and nets of the tree below a net, not past a clock gate.
@@ -335,22 +340,39 @@ proc trunk_chain {net name from_x to_x lane_y} {
   return $buffer
 }
 
-set trunk_buffer  BUFx16f_ASAP7_75t_L
-set trunk_spacing 80.0
+set trunk_buffer  BUFx24_ASAP7_75t_L
+set trunk_spacing 110.0
 set clock_nets    {}
 set dbu           [$block getDbUnitsPerMicron]
 
 # The top's registers sit at the west end, 300 um from the clock root at the
 # middle of the north edge. The tree builder left that distance to one weak
 # wire from the clock multiplexer (registers at 530 ps at SS). Registers at
-# the west end get a trunk of their own along the spine strip, and the few
-# near the middle (the spine station) stay on the root net, behind a tap
-# buffer of their own.
+# the west end get a trunk of their own along the spine strip, and those
+# near the middle (the spine station) a tap of their own at the root.
+# Buffers that placement's repair put on a clock net, while the clock
+# multiplexer still stood among the registers, come out first.
+proc strip_buffers {net} {
+  set found 1
+  while {$found} {
+    set found 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![is_tree_buffer $inst] || [string match clkbuf* [$inst getName]]} continue
+      puts "cts: repair buffer [$inst getName] taken off [$net getName]"
+      unbuffer $inst
+      set found 1
+      break
+    }
+  }
+}
+
 if {[info exists register_trunk]} {
-  lassign $register_trunk clock west_limit
+  lassign $register_trunk clock middle_radius
   foreach root $clock_roots {
     set net [[$root findITerm Y] getNet]
     if {[$net getName] ne $clock} continue
+    strip_buffers $net
     lassign [$root getLocation] root_x root_y
     set root_x [expr {$root_x / double($dbu)}]
     set lane_y [expr {$spine_top + 1.5}]
@@ -358,28 +380,23 @@ if {[info exists register_trunk]} {
     set west {}
     set middle {}
     set west_x 0.0
-    set west_y 0.0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       lassign [$iterm getAvgXY] found x y
-      if {$x / double($dbu) < $west_limit} {
+      if {abs($x / double($dbu) - $root_x) > $middle_radius} {
         lappend west $iterm
         set west_x [expr {$west_x + $x / double($dbu)}]
-        set west_y [expr {$west_y + $y / double($dbu)}]
       } else {
         lappend middle $iterm
       }
     }
     set west_x [expr {$west_x / [llength $west]}]
-    set west_y [expr {$west_y / [llength $west]}]
 
     set last [trunk_chain $net clkbuf_trunk_west $root_x $west_x $lane_y]
-    set tap [new_buffer $trunk_buffer clkbuf_tap_west [output_net $last]]
-    place_at $tap $west_x $west_y
     foreach iterm $west {
-      $iterm connect [output_net $tap]
+      $iterm connect [output_net $last]
     }
-    lappend clock_nets [output_net $tap]
+    lappend clock_nets [output_net $last]
 
     set tap [new_buffer $trunk_buffer clkbuf_tap_middle $net]
     place_at $tap $root_x $lane_y
@@ -392,29 +409,103 @@ if {[info exists register_trunk]} {
   detailed_placement
 }
 
-# With a net list, the tree builder leaves the trunk alone, and builds a tree
-# on a gated net only if it is listed.
-if {$clock_nets ne {}} {
-  foreach root $clock_roots {
-    set net [[$root findITerm Y] getNet]
-    if {[lsearch -exact [lmap n $clock_nets {$n getName}] [$net getName]] < 0 && [$net getName] ne [lindex $register_trunk 0]} {
-      lappend clock_nets $net
-    }
+# ============================================================================
+# Gate taps
+# ============================================================================
+
+# Left to itself, the tree builder put the clock gates behind three levels
+# of its own tree and two delay buffers, and built three more levels below
+# each gate (297 ps at SS inside the partition). Each root's gates now hang
+# on one strong buffer of their own and its registers on another, so that a
+# gated register sees a tap, its gate and the tree below the gate. The tree
+# is then built only on the register taps and the gated nets.
+set tap_buffer BUFx24_ASAP7_75t_L
+
+proc centroid {iterms} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
   }
-  foreach inst [$block getInsts] {
-    if {[is_gate $inst]} {
-      set gated [[$inst findITerm GCLK] getNet]
-      if {$gated ne "NULL"} {
-        lappend clock_nets $gated
+  list [expr {$sum_x / [llength $iterms] / $dbu}] [expr {$sum_y / [llength $iterms] / $dbu}]
+}
+
+# Moves the loads onto a new tap buffer at their centroid, returns its net.
+proc tap_onto {net loads name} {
+  global tap_buffer
+  set tap [new_buffer $tap_buffer $name $net]
+  place_at $tap {*}[centroid $loads]
+  foreach iterm $loads {
+    $iterm connect [output_net $tap]
+  }
+  return [output_net $tap]
+}
+
+# Tree roots: each clock port's net, or the net behind its clock
+# multiplexer, and for the register trunk the nets behind its taps.
+set tree_roots {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set port [$block findBTerm [get_full_name $source]]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} continue
+    set net [$port getNet]
+    foreach root $clock_roots {
+      foreach iterm [$root getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq $net} {
+          set net [[$root findITerm Y] getNet]
+          break
+        }
       }
+    }
+    if {[info exists register_trunk] && [$net getName] eq [lindex $register_trunk 0]} {
+      lappend tree_roots {*}$clock_nets
+    } else {
+      lappend tree_roots $net
     }
   }
 }
 
+set clock_nets {}
+foreach net [lsort -unique $tree_roots] {
+  set gates {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[is_gate [$iterm getInst]]} {
+      lappend gates $iterm
+    } else {
+      lappend registers $iterm
+    }
+  }
+  set name [regsub -all {[^A-Za-z0-9]} [$net getName] _]
+  set driver [driver_of $net]
+  if {$gates eq {} && $driver ne {} && [string match clkbuf_tap_* [[$driver getInst] getName]]} {
+    lappend clock_nets $net
+  } elseif {$registers ne {}} {
+    lappend clock_nets [tap_onto $net $registers clkbuf_tap_${name}_regs]
+  }
+  if {$gates ne {}} {
+    tap_onto $net $gates clkbuf_tap_${name}_gates
+  }
+  puts "cts: $name, [llength $gates] gates and [llength $registers] registers on taps"
+}
+foreach inst [$block getInsts] {
+  if {[is_gate $inst]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend clock_nets $gated
+    }
+  }
+}
+detailed_placement
+
 repair_clock_inverters
 
 set tree_options [list -root_buf $clock_buffer -buf_list [list $clock_buffer] \
-  -sink_clustering_enable -repair_clock_nets]
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -repair_clock_nets]
 if {$clock_nets ne {}} {
   lappend tree_options -clk_nets [join [lmap net $clock_nets {$net getName}] " "]
   puts "cts: tree built on [llength $clock_nets] nets"
@@ -486,7 +577,7 @@ proc balance_root {groups group} {
   set count 0
   set driver [driver_of $net]
   set tapped [expr {$driver ne {} && [string match clkbuf_tap_* [[$driver getInst] getName]]}]
-  while {$tapped && [dict get $means $group] < $target - $balance_tolerance && $count < 8} {
+  while {$tapped && [dict get $means $group] < $target - $balance_tolerance && $count < 16} {
     set driver [[driver_of $net] getInst]
     set name "clkbuf_balance_[regsub -all {[^A-Za-z0-9]} [lindex $group 1] _]_$count"
     set buffer [buffer_loads $net [lindex $delay_buffers 0] $name [$driver getLocation]]
@@ -556,25 +647,27 @@ proc balance_gate {groups group} {
   regexp {_(ASAP7_75t_\w+)$} [[$gate getMaster] getName] -> suffix
 
   if {$mean < $target} {
-    set name "clkbuf_balance_[regsub -all {[^A-Za-z0-9]} $group _]"
-    set buffer [buffer_loads $gated [lindex $delay_buffers 0] $name [$gate getLocation]]
-    set behind [[$buffer findITerm Y] getNet]
-    set best {}
-    set best_off [off_target $group]
-    foreach master $delay_buffers {
-      $buffer swapMaster [[ord::get_db] findMaster $master]
-      refresh [list $gated $behind]
-      set means [group_means $groups]
-      if {[off_target $group] < $best_off} {
-        set best $master
-        set best_off [off_target $group]
+    set net $gated
+    set count 0
+    while {[dict get $means $group] < $target - $::balance_tolerance && $count < 6} {
+      set name "clkbuf_balance_[regsub -all {[^A-Za-z0-9]} $group _]_$count"
+      set buffer [buffer_loads $net [lindex $delay_buffers 0] $name [$gate getLocation]]
+      set behind [[$buffer findITerm Y] getNet]
+      set best {}
+      foreach master $delay_buffers {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        refresh [list $net $behind]
+        set means [group_means $groups]
+        if {$best eq {} || [off_target $group] < [lindex $best 0]} {
+          set best [list [off_target $group] $master]
+        }
       }
-    }
-    if {$best eq {}} {
-      unbuffer $buffer
-    } else {
-      $buffer swapMaster [[ord::get_db] findMaster $best]
-      puts [format "cts: %s %.1f ps early, %s added behind the gate" $group [expr {$target - $mean}] $best]
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+      refresh [list $net $behind]
+      set means [group_means $groups]
+      puts [format "cts: %s early, %s added behind the gate, %.1f ps off" $group [lindex $best 1] [lindex $best 0]]
+      set net $behind
+      incr count
     }
   } else {
     set original [$gate getMaster]
@@ -807,7 +900,6 @@ if {$block_clocks ne {}} {
   set late [tcl::mathfunc::max {*}$arrivals]
   set count 0
   while {$late > $goal + $partition_lead && $count < 12} {
-    set before $goal
     set buffer [delay_loads $root_net [lindex $delay_buffers end] clkbuf_register_delay_$count $trunk_roots]
     place_at $buffer $root_x [expr {$root_y - 1.0}]
     set best {}
