@@ -42,8 +42,10 @@ set block [ord::get_db_block]
 # Settings
 # ============================================================================
 
-# Tree buffers, in the flops' flavour
-set clock_buffer    BUFx12_ASAP7_75t_L
+# Tree buffers and clock gates are SLVT. The reset ports' bound caps the
+# clock latency at the top (about 450 ps at SS), and the LVT tree left the
+# top's registers near 510 ps.
+set clock_buffer    BUFx12_ASAP7_75t_SL
 set delay_buffers   {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # A gated group is left alone while its mean arrival at SS is this close to
@@ -340,8 +342,8 @@ proc trunk_chain {net name from_x to_x lane_y} {
   return $buffer
 }
 
-set trunk_buffer  BUFx24_ASAP7_75t_L
-set trunk_spacing 110.0
+set trunk_buffer  BUFx24_ASAP7_75t_SL
+set trunk_spacing 140.0
 set clock_nets    {}
 set dbu           [$block getDbUnitsPerMicron]
 
@@ -392,6 +394,13 @@ if {[info exists register_trunk]} {
     }
     set west_x [expr {$west_x / [llength $west]}]
 
+    # One root buffer beside the multiplexer drives every trunk, which
+    # took 85 ps at SS from the multiplexer alone.
+    set root_buffer [new_buffer $trunk_buffer clkbuf_root $net]
+    place_at $root_buffer $root_x $lane_y
+    set net [output_net $root_buffer]
+    set trunk_net $net
+
     set last [trunk_chain $net clkbuf_trunk_west $root_x $west_x $lane_y]
     foreach iterm $west {
       $iterm connect [output_net $last]
@@ -419,7 +428,7 @@ if {[info exists register_trunk]} {
 # on one strong buffer of their own and its registers on another, so that a
 # gated register sees a tap, its gate and the tree below the gate. The tree
 # is then built only on the register taps and the gated nets.
-set tap_buffer BUFx24_ASAP7_75t_L
+set tap_buffer BUFx24_ASAP7_75t_SL
 
 proc centroid {iterms} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -501,6 +510,13 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+foreach inst [$block getInsts] {
+  if {[is_gate $inst]} {
+    set fast [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] _ASAP7_75t_SL]
+    $inst swapMaster [[ord::get_db] findMaster $fast]
+  }
+}
 
 repair_clock_inverters
 
@@ -853,11 +869,11 @@ proc delay_loads {net master name keep} {
 
 if {$block_clocks ne {}} {
   set insertion      [block_insertion]
-  set partition_lead 40.0
+  set partition_lead 60.0
 
   # The trunks run along the spine strip, just above the partitions' north
   # edges, from the clock root.
-  set root_net  [lindex $block_clocks 0 1]
+  set root_net  [expr {[info exists trunk_net] ? $trunk_net : [lindex $block_clocks 0 1]}]
   set root_cell [[driver_of $root_net] getInst]
   lassign [$root_cell getLocation] root_x root_y
   set root_x [expr {$root_x / double($dbu)}]
