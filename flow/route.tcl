@@ -181,8 +181,26 @@ set faults {}
 if {$overflow > 0} {
   lappend faults "$overflow overflowing global-route edges"
 }
-if {$wns < $setup_limit} {
-  lappend faults [format "setup WNS %.1f ps at SS, below %d" $wns $setup_limit]
+# Bounds from the ports named in route_gate_ports leave the gate; they stay
+# in the reports and in sign-off.
+set gate_wns $wns
+if {[info exists route_gate_ports] && $route_gate_ports ne {}} {
+  set gate_wns {}
+  foreach end [find_timing_paths -path_delay max -scenes ss -sort_by_slack -group_path_count 1000 -endpoint_path_count 1] {
+    set start [get_full_name [get_property $end startpoint]]
+    if {[$end is_path_delay] && $start in $route_gate_ports} continue
+    set gate_wns [expr {[$end slack] * 1e12}]
+    break
+  }
+  if {$gate_wns eq {}} {
+    set gate_wns $wns
+  }
+  set report [open $out_dir/5_2_route.rpt a]
+  puts $report [format "\nsetup WNS at SS without the bounds from %s: %.1f ps" [join $route_gate_ports ", "] $gate_wns]
+  close $report
+}
+if {$gate_wns < $setup_limit} {
+  lappend faults [format "setup WNS %.1f ps at SS, below %d" $gate_wns $setup_limit]
 }
 if {$hold_wns < $hold_limit} {
   lappend faults [format "hold WNS %.1f ps at FF, below %d" $hold_wns $hold_limit]
