@@ -135,8 +135,10 @@ is routed.
 The hand-off views are listed in the table below. The final stage
 (``make final LEVEL=...``) writes the layout, netlist, DEF and parasitics of
 a level under build/<level>/, and ``make abstract`` writes the partition's
-abstract and timing models. A single target that gathers every view of both
-levels is not in place yet.
+abstract and timing models from its routed database and extracted
+parasitics, one session for each corner, so that each model carries its own
+corner's clock-to-output and insertion delay. A single target that gathers
+every view of both levels is not in place yet.
 
 ===============  ======================================  ===========
 View             Path                                    Corners
