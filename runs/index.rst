@@ -27,6 +27,8 @@ r04    ceffe2a     csm_part  placement   +9.2       0         n/r     n/r       
 r04    ceffe2a     csm_top   placement   -6.4       -28.6     n/r     n/r       n/r    20,147    3,171 / 78,114
 r05    trial       csm_part  sign-off    +29.2      0         +1.8    0         0      n/r       5,553 / 14,475
 r06    c7b79e9     csm_part  sign-off    +33.0      0         +0.4    0         0      n/r       5,553 / 14,475
+r07    933f2f5     csm_part  sign-off    +27.3      0         +8.7    0         0      n/r       5,677 / 14,475
+r07    933f2f5     csm_top   glob. route -47.2     -199.3    +6.0    0         n/r    n/r       n/r
 =====  ==========  ========  ==========  =========  ========  ======  ========  =====  ========  ========================
 
 n/r: not reached by the run. trial: a database from back-end scripts that
@@ -43,6 +45,7 @@ commit, whose RTL differed from it in small ways.
 * r04_port_buffers.rst: port buffers, and the scan-out net fixed at the top.
 * r05_first_signoff_part.rst: a trial sign-off of a routed partition.
 * r06_signoff_part.rst: the partition through make to GDS, full sign-off.
+* r07_clock_taps.rst: the partition on tapped SLVT trees, the top to global route.
 
 runs/signoff.csv holds the main figures of the partition's r06 sign-off. It
 is written by ``signoff run signoff/csm_part.toml --record`` and is not edited

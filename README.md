@@ -13,15 +13,17 @@ top (csm_top), closed at core_clk 1,105.92 MHz.
 
 ## Status
 
-The block is **not signed off**. The RTL, the reference model, the benches
-and the flow through placement exist for both levels, and both levels place
-within 5% of the period at SS. The partition has been taken through clock
-tree and routing to GDS by make (run r06, commit `c7b79e9`), and its full
-`signoff` run passes every check but the static IR drop on VSS (0.66% against
-its 0.5% share). The top has not been routed. The placement figures below
-come from commit `ceffe2a` (run r04), the bench figures from
-`signoff run --only lock,design,bench,mutants`, as the run table in
-`runs/index.rst` records.
+The block is **not signed off**. The partition was rebuilt to GDS by make on
+commit `933f2f5` (run r07), and its full `signoff` run passes every check but
+the record, whose `runs/signoff.csv` still holds run r06: setup +27.3 ps at SS,
+hold +8.7 ps at FF, IR drop within its 0.5% share, no router violation. The
+top stops before detailed routing at global route (setup WNS -47.2 ps at SS on
+`wgt3_tx`), and the reset ports' bounds miss by about 25 to 65 ps at its clock
+tree. The top's sign-off, flat timing, skew across levels, scan shift on final
+netlists and `make signoff` have not been run; the scripts for them are in
+`flow/` and `make signoff` runs them all. The RTL is not frozen yet. Open items
+stand in `signoff/pending`. The placement figures below come from commit
+`ceffe2a` (run r04) unless a later run is named.
 
 The specification's targets against the measured results are listed below.
 
@@ -79,6 +81,8 @@ repository; `make tech` builds the technology set-up in `build/tech`.
 | `make place LEVEL=csm_part`     | synthesis, floorplan, power grid and placement of one level     |
 | `make place-all`                | both levels: partition, its abstract views, then the top        |
 | `make cts`, `route`, `final`, `eco` | clock tree, routing, final views and ECO of one level (the back end is still being brought up) |
+| `make signoff`                  | both levels to GDS, sign-off of each and the project's checks (hours, outside CI) |
+| `make flat-timing`, `endpoint-check`, `rc-correlation`, `slvt-share`, `utilization` | the project's own checks on final layouts |
 | `make check-floorplan`          | holds the placed level to the floorplan and scan targets        |
 | `make flow-selftest`            | shows that each of the flow's own checks fails on a bad input   |
 | `make fourstate`                | four-state reset simulation of csm_top in Icarus                |
