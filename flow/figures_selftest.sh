@@ -80,14 +80,23 @@ passes() {
 # RC correlation
 # ----------------------------------------------------------------------------
 
+# The fixture's parasitics are extracted here by OpenRCX, and the tampered
+# copy made from them, since no SPEF file is kept in the repository.
+spef=$scratch/rc_part.spef
+if ! env TECH_DIR="$tech" SPEF="$spef" openroad -no_init -exit $cases/extract_fixture.tcl > $scratch/extract.log 2>&1 \
+   || ! python3 $cases/tamper_spef.py "$spef" $scratch/rc_part_tampered.spef >> $scratch/extract.log 2>&1; then
+  echo "FAIL rc_fixture: no SPEF of the fixture, log in $scratch/extract.log"
+  failed=$((failed + 1))
+fi
+
 expect rc_missing_spef "no file" rc_correlation \
   DB=$cases/rc_part.def SPEF=$cases/missing.spef REPORT=$scratch/rc_missing_spef.rpt TABLE=$scratch/rc_missing_spef.csv
 
 expect rc_tampered "capacitors sum to" rc_correlation \
-  DB=$cases/rc_part.def SPEF=$cases/rc_part_tampered.spef REPORT=$scratch/rc_tampered.rpt TABLE=$scratch/rc_tampered.csv
+  DB=$cases/rc_part.def SPEF=$scratch/rc_part_tampered.spef REPORT=$scratch/rc_tampered.rpt TABLE=$scratch/rc_tampered.csv
 
 clean rc_clean "capacitors sum to" rc_correlation \
-  DB=$cases/rc_part.def SPEF=$cases/rc_part.spef REPORT=$scratch/rc_clean.rpt TABLE=$scratch/rc_clean.csv
+  DB=$cases/rc_part.def SPEF=$spef REPORT=$scratch/rc_clean.rpt TABLE=$scratch/rc_clean.csv
 
 # ----------------------------------------------------------------------------
 # SLVT share

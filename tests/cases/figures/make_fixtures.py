@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
 # ============================================================================
-# make_fixtures.py : RC fixtures cut from a routed partition
+# make_fixtures.py : RC fixture cut from a routed partition
+# ============================================================================
+# Writes rc_part.def. Its parasitics are extracted at test time by
+# extract_fixture.tcl, and tamper_spef.py makes the faulty copy.
 # ============================================================================
 
 import argparse
@@ -65,7 +68,6 @@ def blocks(lines):
 def main():
     parser = argparse.ArgumentParser(description="Cut RC fixtures from a routed partition.")
     parser.add_argument("--def", dest="def_file", required=True, help="6_final.def of csm_part")
-    parser.add_argument("--spef", required=True, help="6_final.TT.spef of the same run")
     parser.add_argument("--table", required=True, help="net table of flow/rc_correlation.tcl")
     args = parser.parse_args()
 
@@ -99,35 +101,7 @@ def main():
     lines += [line for block in nets for line in block] + ["END NETS\n", "END DESIGN\n"]
     (HERE / "rc_part.def").write_text("".join(lines))
 
-    # SPEF of the same nets, with the names that they use
-    text = Path(args.spef).read_text()
-    head, rest = text.split("*NAME_MAP", 1)
-    map_text, body = rest.split("\n*D_NET", 1)
-    names = {}
-    for line in map_text.splitlines():
-        parts = line.split()
-        if len(parts) == 2:
-            names[parts[0]] = parts[1]
-    kept = []
-    used = set()
-    for section in ("*D_NET" + body).split("\n\n"):
-        section = section.strip("\n")
-        if not section.startswith("*D_NET"):
-            continue
-        index = section.split()[1]
-        if bare(names.get(index, index)) in wanted:
-            kept.append(section)
-            used.update(re.findall(r"(\*\d+)(?=[:\s])", section))
-    name_map = "\n".join(f"{index} {names[index]}" for index in sorted(used, key=lambda x: int(x[1:])) if index in names)
-    spef = head + "*NAME_MAP\n" + name_map + "\n\n" + "\n\n".join(kept) + "\n"
-    (HERE / "rc_part.spef").write_text(spef)
-
-    # The tampered copy triples the first capacitor of the first net, so
-    # that the net's stated total no longer matches its capacitors.
-    tampered = re.sub(r"(\*CAP\n1 \S+ )(\S+)", lambda m: m[1] + f"{3 * float(m[2]) + 1e-4:g}", spef, count=1)
-    (HERE / "rc_part_tampered.spef").write_text(tampered)
-
-    print(f"make_fixtures: {len(nets)} nets, {len(components)} cells, {len(kept)} SPEF nets")
+    print(f"make_fixtures: {len(nets)} nets, {len(components)} cells")
 
 
 if __name__ == "__main__":
