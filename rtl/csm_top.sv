@@ -372,26 +372,29 @@ module csm_top
   // ==========================================================================
 
   // The partitions see the core reset two cycles late, through the spine.
-  // Their transmit outputs are masked by a register that the core reset
-  // clears at once, so no beat leaves once the core domain is in reset. The
-  // mask is released a cycle after the reset, while the partitions are still
-  // held, and its register stands near the ports, which lets the reset
-  // synchronizer stay beside core_rst_n.
+  // Their transmit outputs are masked by registers that the core reset
+  // clears at once, so no beat leaves once the core domain is in reset. Each
+  // lane group has a mask register of its own, so that it stands beside its
+  // own ports and no mask net spans the die; the reset synchronizer stays
+  // beside core_rst_n. The masks are released in a chain, group 0 a cycle
+  // after the reset and group g a cycle after group g-1, which keeps them
+  // distinct through synthesis; no partition can transmit that early, since
+  // requests wait for the partitions' credits after their own reset.
   logic [3:0] part_tx;
-  logic       tx_enable;
+  logic [3:0] tx_enable;
 
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      tx_enable <= 1'b0;
+      tx_enable <= '0;
     end else begin
-      tx_enable <= 1'b1;
+      tx_enable <= {tx_enable[2:0], 1'b1};
     end
   end
 
-  assign wgt0_tx = part_tx[0] & tx_enable;
-  assign wgt1_tx = part_tx[1] & tx_enable;
-  assign wgt2_tx = part_tx[2] & tx_enable;
-  assign wgt3_tx = part_tx[3] & tx_enable;
+  assign wgt0_tx = part_tx[0] & tx_enable[0];
+  assign wgt1_tx = part_tx[1] & tx_enable[1];
+  assign wgt2_tx = part_tx[2] & tx_enable[2];
+  assign wgt3_tx = part_tx[3] & tx_enable[3];
 
   csm_partition u_part0 (
     .core_clk    (core_clock),
