@@ -164,6 +164,17 @@ set held_groups [list \
   [list $station_box {u_spine_stage.*} {}] \
 ]
 
+# Each lane group's weight-port mask register is set down beside its tx port,
+# in the egress strip's opening there, and held through global placement:
+# its only load is the gate on that port, but it is reset from the west end,
+# which otherwise pulls it there (r08 placement: wgt3_tx -56.4 ps at SS over
+# 510 um of wire from the west end).
+for {set g 0} {$g < 4} {incr g} {
+  set tx [expr {[lindex $partition_x $g] + 0.25 * $partition_width}]
+  lappend held_groups [list [list [expr {$tx - 2.0}] $core_margin_y [expr {$tx + 4.0}] $partition_y] \
+        [list [format {tx_enable?\[%d?\]*} $g]] {}]
+}
+
 # Keep-outs for global placement only, so that nothing but the held cells
 # and the gates on the wgt tx ports leaves the west end: the spine strip
 # outside the boxes, the channels, and the egress strip but for 6 um at each
