@@ -147,6 +147,10 @@ buffer and the ungated registers on another, and the tree builder works only
 below these taps and below each gate. Early groups of registers get delay
 buffers below their tap or gate, up to the mean arrival of the latest group,
 and each SRAM clock pin is hung on a tree net that arrives near that point.
+Registers that stand alone far from the others, the top's four weight-port
+mask registers beside their ports, are hung on the tree in the same way,
+each through a tap buffer of its own, since the tree builder gave them a
+short branch and a clock 150 to 200 ps before the mean (run r08).
 At the top, the west end's registers are fed by a chain of buffers along
 the spine strip, the spine station by a tap at the root, and each
 partition's clock pin by a chain of its own. A partition's chain ends at the
@@ -166,9 +170,18 @@ for core_clk and 225 ps for csi_clk.
 Each domain has an active-low reset (core_rst_n and csi_rst_n) with a
 csm_reset_sync on that domain's clock. The synchronizer asserts asynchronously,
 releases after two flops and is bypassed when test_mode is 1. Its two flops
-are the only ones with an asynchronous reset and are not scanned, because no
-ASAP7 scan flop has one. Every other register uses a synchronous reset, and
-only control state is reset.
+and the four weight-port mask registers of the top are the only ones with an
+asynchronous reset and are not scanned, because no ASAP7 scan flop has one.
+Every other register uses a synchronous reset, and only control state is
+reset.
+
+The mask registers hold every wgt<g>_tx low from the moment core_rst_n is
+asserted, before the partitions see the reset through the spine. Each lane
+group has its own, set down beside its tx port, so that no mask net spans
+the die. They are released in a chain, group 0 one cycle after the
+synchronized reset and each next group a cycle later; no partition can
+transmit that early, since requests wait for the partitions' credits after
+their own reset.
 
 The synchronized reset of one domain enters the other domain only through a
 two-flop csm_sync. It therefore acts there as an ordinary synchronous input,

@@ -208,6 +208,10 @@ lappend placement_keepouts [list $from $core_margin_y $core_east $partition_y]
 # trunk.
 set register_trunk [list core_clock 60.0]
 
+# The weight-port mask registers stand alone beside their ports, and are hung
+# on the balanced tree like the SRAMs, each through a tap of its own.
+set tapped_registers [list {tx_enable*}]
+
 # The reset ports' bound counts from the registers' mean clock arrival,
 # which the top's tree cannot yet bring low enough. Its miss is listed
 # open, and detailed routing is judged on the other endpoints.

@@ -116,7 +116,7 @@ proc register_groups {} {
   set group_clock [dict create]
   foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    if {[[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} continue
     set group [group_of $iterm]
     dict lappend groups $group $pin
     dict set group_clock $group [get_name [lindex [get_property $pin clocks] 0]]
@@ -238,6 +238,29 @@ foreach pin [all_registers -clock_pins] {
   $iterm disconnect
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
+
+# A register that stands alone, far from the others, gets a short branch of
+# its own from the tree builder and its clock well before the mean: the top's
+# weight-port mask registers beside their ports reached them 150 to 200 ps
+# early (r08 clock tree). The settings name such registers in
+# tapped_registers; they come off the net here and are hung on the balanced
+# tree as the SRAMs are.
+if {[info exists tapped_registers]} {
+  foreach pattern $tapped_registers {
+    set matched 0
+    foreach pin [all_registers -clock_pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || ![string match $pattern [[$iterm getInst] getName]]} continue
+      lappend sram_clocks [list $iterm [$iterm getNet] [get_name [lindex [get_property $pin clocks] 0]]]
+      $iterm disconnect
+      incr matched
+    }
+    if {!$matched} {
+      error "cts: no register matches $pattern of tapped_registers"
+    }
+    puts "cts: $matched clock pins of $pattern taken off the tree"
+  }
+}
 
 # ============================================================================
 # Partition clock pins
@@ -722,7 +745,8 @@ proc tap_sram {iterm root clock} {
   set block [ord::get_db_block]
   set sram [$iterm getInst]
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set name "clkbuf_sram_[regsub -all {[^A-Za-z0-9]} [$sram getName] _]"
+  set prefix [expr {[[$sram getMaster] isBlock] ? "clkbuf_sram" : "clkbuf_port"}]
+  set name "${prefix}_[regsub -all {[^A-Za-z0-9]} [$sram getName] _]"
 
   if {![dict exists $sram_buffers $name]} {
     set clock_net [odb::dbNet_create $block ${name}_net]
@@ -752,7 +776,7 @@ proc tap_sram {iterm root clock} {
   set ranked {}
   foreach net $nets {
     set driver [driver_of $net]
-    if {$driver ne {} && [string match clkbuf_sram_* [[$driver getInst] getName]]} continue
+    if {$driver ne {} && [regexp {^clkbuf_(sram|port)_} [[$driver getInst] getName]]} continue
     set arrival 0.0
     if {$driver ne {}} {
       set arrival [pin_arrival [$driver getInst] [[$driver getMTerm] getName]]
