@@ -41,10 +41,10 @@ signoff_step() {
 step model_checks    python3 -m unittest discover -s model
 step vectors_current sh -c 'python3 tests/cases/gen_cases.py >/dev/null && git diff --exit-code --stat -- tests/cases'
 
-# function
+# function; coverage of both levels since the RTL freeze
 step fourstate       make fourstate
-step signoff_part    signoff_step build/ci/signoff_part signoff/csm_part.toml --only lock,design,bench,mutants --out build/signoff/ci_part -j $threads
-step signoff_top     signoff_step build/ci/signoff_top  signoff/csm_top.toml  --only lock,design,bench,mutants --out build/signoff/ci_top -j $threads
+step signoff_part    signoff_step build/ci/signoff_part signoff/csm_part.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_part -j $threads
+step signoff_top     signoff_step build/ci/signoff_top  signoff/csm_top.toml  --only lock,design,bench,mutants,coverage --out build/signoff/ci_top -j $threads
 
 # flow through placement of the partition, and its own checks
 step place_part      make place LEVEL=csm_part THREADS=$threads

@@ -21,7 +21,7 @@ top stops before detailed routing at global route (setup WNS -47.2 ps at SS on
 `wgt3_tx`), and the reset ports' bounds miss by about 25 to 65 ps at its clock
 tree. The top's sign-off, flat timing, skew across levels, scan shift on final
 netlists and `make signoff` have not been run; the scripts for them are in
-`flow/` and `make signoff` runs them all. The RTL is not frozen yet. Open items
+`flow/` and `make signoff` runs them all. The RTL is frozen (see "RTL freeze" below). Open items
 stand in `signoff/pending`. The placement figures below come from commit
 `ceffe2a` (run r04) unless a later run is named.
 
@@ -63,6 +63,16 @@ Known weaknesses of the verification:
 * Gate-level simulation, equivalence and crossings have been run on the
   routed partition (r06), not at the top.
 * The test-mode run has been simulated on the RTL only.
+
+## RTL freeze
+
+The RTL in `rtl/` is frozen from the commit that says so. The last change
+before it gave each lane group its own weight-port mask register, because
+the single one missed wgt3_tx at the top's global route (run r07). From the
+freeze on, CI also runs sign-off's coverage check at both levels, and an RTL
+change needs a reason from a report, a review or a failing test. Coverage at
+the freeze (sign-off's coverage check on the frozen RTL): csm_part 100% of
+lines and 99.5% of branches, csm_top 99.6% of lines and 97.8% of branches.
 
 ## Tools
 
