@@ -187,8 +187,8 @@ set gate_wns $wns
 if {[info exists route_gate_ports] && $route_gate_ports ne {}} {
   set gate_wns {}
   foreach end [find_timing_paths -path_delay max -scenes ss -sort_by_slack -group_path_count 1000 -endpoint_path_count 1] {
-    set start [get_full_name [get_property $end startpoint]]
-    if {[$end is_path_delay] && $start in $route_gate_ports} continue
+    set from [get_full_name [get_property $end startpoint]]
+    if {[$end is_path_delay] && $from in $route_gate_ports} continue
     set gate_wns [expr {[$end slack] * 1e12}]
     break
   }
