@@ -29,9 +29,12 @@ r05    trial       csm_part  sign-off    +29.2      0         +1.8    0         
 r06    c7b79e9     csm_part  sign-off    +33.0      0         +0.4    0         0      n/r       5,553 / 14,475
 r07    933f2f5     csm_part  sign-off    +27.3      0         +8.7    0         0      n/r       5,677 / 14,475
 r07    933f2f5     csm_top   glob. route -47.2     -199.3    +6.0    0         n/r    n/r       n/r
+r08    cc95d90     csm_part  sign-off    +27.3      0         +8.7    0         0      n/r       5,677 / 14,475
+r08    b6acdb1+    csm_top   glob. route +16.4      0         +6.0    0         n/r    n/r       n/r
 =====  ==========  ========  ==========  =========  ========  ======  ========  =====  ========  ========================
 
-n/r: not reached by the run. trial: a database from back-end scripts that
+n/r: not reached by the run. +: the RTL of that commit with the back-end
+scripts of the commit that added record r08. trial: a database from back-end scripts that
 were not committed yet (record r05). DRC counts markers outside the rules that
 stock blocks break too. \* run on the working tree just before that
 commit, whose RTL differed from it in small ways.
@@ -46,7 +49,8 @@ commit, whose RTL differed from it in small ways.
 * r05_first_signoff_part.rst: a trial sign-off of a routed partition.
 * r06_signoff_part.rst: the partition through make to GDS, full sign-off.
 * r07_clock_taps.rst: the partition on tapped SLVT trees, the top to global route.
+* r08_signoff_part_route_top.rst: the partition signed off, the top through detailed route.
 
-runs/signoff.csv holds the main figures of the partition's r06 sign-off. It
+runs/signoff.csv holds the main figures of the partition's r08 sign-off. It
 is written by ``signoff run signoff/csm_part.toml --record`` and is not edited
 by hand.

@@ -13,17 +13,21 @@ top (csm_top), closed at core_clk 1,105.92 MHz.
 
 ## Status
 
-The block is **not signed off**. The partition was rebuilt to GDS by make on
-commit `933f2f5` (run r07), and its full `signoff` run passes every check but
-the record, whose `runs/signoff.csv` still holds run r06: setup +27.3 ps at SS,
-hold +8.7 ps at FF, IR drop within its 0.5% share, no router violation. The
-top stops before detailed routing at global route (setup WNS -47.2 ps at SS on
-`wgt3_tx`), and the reset ports' bounds miss by about 25 to 65 ps at its clock
-tree. The top's sign-off, flat timing, skew across levels, scan shift on final
-netlists and `make signoff` have not been run; the scripts for them are in
-`flow/` and `make signoff` runs them all. The RTL is frozen (see "RTL freeze" below). Open items
-stand in `signoff/pending`. The placement figures below come from commit
-`ceffe2a` (run r04) unless a later run is named.
+The block is **not signed off**. The partition is signed off: on an empty
+build folder, make rebuilt it to GDS (run r08, commit f17aa39; its figures
+equal run r07's) and `signoff run signoff/csm_part.toml` ended in
+`SIGNOFF PASS` on commit cc95d90: setup +27.3 ps at SS, hold +8.7 ps, IR drop
+0.30% on VDD and 0.33% on VSS, 44.76 mW, no router violation. The top, on the
+frozen RTL, meets setup at global route (+16.4 ps at SS, hold +6.0 ps,
+no overflow, run r08) and reached 0 router violations in detailed routing;
+its final views, sign-off, flat timing and skew across the levels have not
+been run yet. Its reset ports' bounds miss by up to 51.1 ps, and the mask
+register of wgt3_tx is clocked 154 ps after the mean. RC correlation misses
+its goal for capacitance. The RTL is frozen (see "RTL freeze" below). Open
+items stand in `signoff/pending`. The placement figures below come from
+commit `ceffe2a` (run r04) unless a later run is named. `make signoff`
+runs every level and check in turn; it has not yet been run from a clean
+checkout in one go.
 
 The specification's targets against the measured results are listed below.
 
@@ -36,16 +40,16 @@ The specification's targets against the measured results are listed below.
 | Partition cells, as placed               | about 26,000         | 36,139 at KEPT 12, the smallest KEPT  | r04, csm_part           |
 | Top cells of its own, as placed          | about 12,000         | 20,147                                | r04, csm_top            |
 | Block cells, as placed                   | about 116,000        | 164,703 (4 x 36,139 + 20,147)         | r04                     |
-| Partition utilization                    | 46%                  | 46.1% at placement                    | r04, csm_part           |
+| Partition utilization                    | 46%                  | 47.46% placed, 52.17% final           | r08, make utilization   |
 | Outline                                  | about 6:1            | 688.28 x 114.75 um (6.0:1)            | r04, csm_top            |
-| Scan chains, shifted clean               | <= 600 flops         | 535 (partition), 515 (top)            | r04, make scan-shift    |
-| SLVT share                               | <= 25% of cells      | 4.2% (partition), 6.0% (top)          | r04                     |
+| Scan chains, shifted clean               | <= 600 flops         | 535 (partition, final netlist), 515 (top, placed) | r08 partition, r04 top, make scan-shift |
+| SLVT share                               | <= 25% of cells      | 4.72% (partition, final), 6.0% (top, placed) | r08 partition, r04 top |
 | Mutants caught                           | 26 of 30, 14 of 20   | part 30 and 20, top 29 and 18         | signoff mutants         |
-| RTL coverage, lines and branches         | >= 90%               | passed at both levels                 | signoff coverage        |
-| core_clk skew                            | <= 100 ps            | 23.9 ps arrival spread in the partition at SS; across levels not run | r06, csm_part |
-| Static IR drop                           | 0.5% part, 2.5% top  | 0.66% on the partition's VSS, top not run | r06, csm_part       |
-| RC correlation                           | 10% for 90% of nets  | not run yet                           |                         |
-| Setup and hold at sign-off               | no violation         | +33.0 ps SS, +0.4 ps FF; top not run  | r06, csm_part           |
+| RTL coverage, lines and branches         | >= 90%               | part 100% and 99.5%, top 99.6% and 97.8% | signoff coverage, frozen RTL |
+| core_clk skew                            | <= 100 ps            | port registers within 16.9 ps of the mean in the partition at SS; across levels not run | r08, csm_part sign-off |
+| Static IR drop                           | 0.5% part, 2.5% top  | 0.30% VDD, 0.33% VSS in the partition; top not run | r08, csm_part sign-off |
+| RC correlation                           | 10% for 90% of nets  | partition: R 31.0% (fitted 100%), C 65.0% (fitted 62.8%); top not run | r08, make rc-correlation |
+| Setup and hold at sign-off               | no violation         | +27.3 ps setup, +8.7 ps hold; top not run | r08, csm_part sign-off |
 
 KEPT, the number of kept entries and lanes per subband-layer, is 12, the
 smallest allowed, and the partition is still 39% above its planned size; the
@@ -61,7 +65,10 @@ Known weaknesses of the verification:
   in a partition's queue, which no traffic that the specification allows
   builds up, because reads hold stores for at most 5 cycles in 7.
 * Gate-level simulation, equivalence and crossings have been run on the
-  routed partition (r06), not at the top.
+  routed partition (r08 sign-off), not at the top.
+* The flow's own RC estimate differs from OpenRCX by more than 10% on a third
+  of the partition's nets for capacitance (run r08); the fitted layer values
+  in flow/rc_fit.tcl are not yet read by the flow.
 * The test-mode run has been simulated on the RTL only.
 
 ## RTL freeze
