@@ -99,13 +99,28 @@ the route was run again on the fixed script; its figures are in section 4.
 4 Top route and final views
 ===========================
 
-See the closing section of this record.
+The second route (make, ECO stage not run) gave 0 router violations and 0
+antenna violations in 3,605 s of detailed routing on 8 threads, 239,444 um of
+wire. The final stage wrote the GDS and the views with OpenRCX parasitics
+(picture: r08_csm_top_final.png)::
+
+    setup WNS at SS                         -39.8 ps  (TNS -690.4 ps)
+    hold WNS at FF                            1.4 ps
+    core_clk arrival at SS, mean            462.9 ps
+    _20149_/B (reset bypass, core_rst_n)    -39.80 (VIOLATED)
+    u_spine_stage.spare_data[13]/D          -37.14 (VIOLATED)
+
+Besides the reset bounds, register paths miss by up to 37.1 ps with
+extracted parasitics where global route had +16.4 ps: the mean arrival rose
+by 32 ps from the clock tree to the final views. The ECO stage was not run
+on the top, and hold at FF (+1.4 ps) is below the plan's 6 ps margin.
 
 5 Open
 ======
 
-* The top's sign-off, flat timing, skew across levels and the top's RC
-  correlation have not been run on r08.
+* The top's ECO stage, sign-off, flat timing, skew across levels, scan
+  shift on its final netlist and RC correlation have not been run on r08.
+* The top's final views miss setup by 37.1 ps on register paths at SS.
 * Mask register 3 of the top is clocked 154 ps after the mean (flow, SS),
   beyond the 45 ps that the specification allows at port registers.
 * The reset ports' bounds miss by up to 51.1 ps at the top's global route.

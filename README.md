@@ -19,9 +19,10 @@ equal run r07's) and `signoff run signoff/csm_part.toml` ended in
 `SIGNOFF PASS` on commit cc95d90: setup +27.3 ps at SS, hold +8.7 ps, IR drop
 0.30% on VDD and 0.33% on VSS, 44.76 mW, no router violation. The top, on the
 frozen RTL, meets setup at global route (+16.4 ps at SS, hold +6.0 ps,
-no overflow, run r08) and reached 0 router violations in detailed routing;
-its final views, sign-off, flat timing and skew across the levels have not
-been run yet. Its reset ports' bounds miss by up to 51.1 ps, and the mask
+no overflow, run r08) and was routed to GDS with 0 router violations; with
+extracted parasitics its final views miss setup by 39.8 ps at SS (hold
++1.4 ps). Its ECO stage, sign-off, flat timing and skew across the levels
+have not been run yet. Its reset ports' bounds miss by up to 51.1 ps, and the mask
 register of wgt3_tx is clocked 154 ps after the mean. RC correlation misses
 its goal for capacitance. The RTL is frozen (see "RTL freeze" below). Open
 items stand in `signoff/pending`. The placement figures below come from
