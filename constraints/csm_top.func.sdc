@@ -122,14 +122,11 @@ set_false_path -setup -to [get_ports {scan_out[*]}]
 # Resets
 # ----------------------------------------------------------------------------
 
-set_input_delay {*}$core -max 452.11 [get_ports core_rst_n]
-set_input_delay {*}$core -min 0      [get_ports core_rst_n]
-set_input_delay {*}$csi  -max 678.17 [get_ports csi_rst_n]
-set_input_delay {*}$csi  -min 0      [get_ports csi_rst_n]
-
 # core_rst_n and csi_rst_n are asynchronous and reach only the reset
-# synchronizers, which assert at once and release after two flops. The
-# bound replaces the recovery check against a clock that the reset does not
+# synchronizers, which assert at once and release after two flops. They get
+# no input delay, since a budget from the registers' mean clock arrival
+# (about 445 ps at SS) would leave nothing of the bound. The bound from the
+# pins replaces the recovery check against a clock that the reset does not
 # follow, and hold is not checked for the same reason.
 set_max_delay 904.22 -ignore_clock_latency -from [get_ports {core_rst_n csi_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n csi_rst_n}]

@@ -55,6 +55,29 @@ if {$open_gates ne {}} {
   puts "check_place: [llength $open_gates] clock gates held open by SE, timed with SE at 0"
 }
 
+# An asynchronous input carries a bound from its pin and no input delay,
+# which check_setup reports as a missing delay. Such a port passes only if a
+# set_max_delay starts at it, and it then gets a zero delay in this session.
+tee -variable messages -quiet {check_setup -verbose}
+set lines [split $messages \n]
+set index [lsearch -regexp $lines {input ports? missing set_input_delay}]
+if {$index >= 0} {
+  set unbounded {}
+  foreach line [lrange $lines [expr {$index + 1}] end] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} break
+    set ends [find_timing_paths -from [get_ports $name] -path_delay max -group_path_count 1]
+    if {$ends eq {} || ![[lindex $ends 0] is_path_delay]} {
+      lappend unbounded $name
+      continue
+    }
+    set_input_delay 0 -clock [lindex [all_clocks] 0] [get_ports $name]
+    puts "check_place: $name has no input delay and is bounded by set_max_delay, taken as asynchronous"
+  }
+  if {$unbounded ne {}} {
+    check_fail "constraints ($mode, $sdc)" [concat [list "inputs with neither an input delay nor a bound"] $unbounded]
+  }
+}
+
 check_constraints "$mode, $sdc"
 check_macros
 check_supply [file rootname $report]

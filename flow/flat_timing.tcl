@@ -315,9 +315,23 @@ if {!$clean && $findings eq {}} {
   fail "check_setup failed without a finding that could be read"
 }
 
+# An input without an input delay passes where a set_max_delay starts at
+# it: the SDC bounds asynchronous inputs, the resets, from the pin.
 set explained 0
+set asynchronous {}
 set setup_faults {}
 dict for {heading items} $findings {
+  if {[string match "input port* missing set_input_delay" $heading]} {
+    foreach item $items {
+      set ends [find_timing_paths -from [get_ports $item] -path_delay max -group_path_count 1]
+      if {$ends eq {} || ![[lindex $ends 0] is_path_delay]} {
+        lappend setup_faults "check_setup: input $item has neither an input delay nor a bound"
+      } else {
+        lappend asynchronous $item
+      }
+    }
+    continue
+  }
   if {![string match "unconstrained endpoint*" $heading]} {
     lappend setup_faults "check_setup: [llength $items] $heading"
     continue
@@ -348,6 +362,9 @@ if {$explained} {
   note "check_setup" "clean but for $explained endpoints fed only by the [dict size $held] registers whose clock is held"
 } else {
   note "check_setup" "clean"
+}
+if {$asynchronous ne {}} {
+  note "asynchronous inputs" "[join $asynchronous {, }], bounded by set_max_delay without an input delay"
 }
 
 # ============================================================================
