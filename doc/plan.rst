@@ -148,21 +148,28 @@ below these taps and below each gate. Early groups of registers get delay
 buffers below their tap or gate, up to the mean arrival of the latest group,
 and each SRAM clock pin is hung on a tree net that arrives near that point.
 Registers that stand alone far from the others, the top's four weight-port
-mask registers beside their ports, are hung on the tree in the same way,
-each through a tap buffer of its own, since the tree builder gave them a
-short branch and a clock 150 to 200 ps before the mean (run r08).
+mask registers in the egress strip and the partitions' reset register in the
+spine strip, are hung on the tree in the same way, each through an SLVT tap
+buffer of its own, since the tree builder gave them a short branch and a
+clock 95 to 200 ps before the mean (runs r08 and r09). Mask register 3
+stands at tx port 2, because no tree net in the arrival window comes near
+port 3.
 At the top, the west end's registers are fed by a chain of buffers along
 the spine strip, the spine station by a tap at the root, and each
 partition's clock pin by a chain of its own. A partition's chain ends at the
 top's balance point less the partition's insertion delay, taken from its
 slow timing view.
 
-The reset ports limit the clock latency. Their input delay counts from the
-registers' mean arrival and is half the period of their clock (452 ps for
-core_rst_n, 678 ps for csi_rst_n), while their bound of one core_clk period
-(904 ps) counts from the port without clock latency. The mean arrival at SS,
-plus the wire to the synchronizers, must therefore stay below about 450 ps
-for core_clk and 225 ps for csi_clk.
+The reset ports are asynchronous, so they carry no input delay. Their bound
+of one core_clk period (904 ps) counts from the port without clock latency.
+An input delay of half the period counted from the registers' mean arrival
+would have left no time at all once the mean passed 450 ps (run r08).
+
+In shift mode scan_clk passes both clock multiplexers, and the csi tree is
+about 450 ps shorter than the core tree behind them. The clock-tree stage
+puts a chain of SLVT delay buffers in front of the csi multiplexer's scan
+input, which the functional clocks never pass, so that both domains' mean
+arrivals agree in shift mode.
 
 4 Resets
 ========
@@ -603,13 +610,14 @@ reference.
        at sign-off. The layer RC is held within 10% of extraction, and wire
        is at most about 20% of a long path's delay, so the error is at most
        about 2% of the period.
-   * - detailed route
-     - 1% (9 ps)
-     - 6 ps in csm_part, 0 ps in csm_top
+   * - detailed route (ECO stage)
+     - 5 ps
+     - 6 ps in csm_part, 8 ps in csm_top
      - The routed design is timed with the flow's OpenRCX extraction.
        Antenna repair and fill follow, and sign-off extracts the parasitics
        again with its settings, so a small margin covers the
-       difference.
+       difference. At the top, sign-off read hold 5.8 ps worse than the
+       flow's final views at an input port (run r08), so the top keeps 8 ps.
    * - sign-off
      - 0 ps
      - 0 ps

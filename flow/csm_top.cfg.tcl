@@ -110,13 +110,17 @@ for {set g 0} {$g < 4} {incr g} {
 
 set supply_pin_layer     M9
 
-# layer, width, spacing, pitch, offset
+# layer, width, spacing, pitch, offset. M8 and M9 carry no signals, and the
+# bumps' current spreads through them 25 um each way, so their straps fill
+# 80% of each layer at the kit's widest strap (2 um): with 1.6 um straps at
+# a 10 um pitch the drop read 3.2% (VDD) and 4.3% (VSS) of the supply (r08
+# layout, bump footprints as feed points).
 set core_straps {
   {M5  0.12   0.072  2.16   0.30}
   {M6  0.288  0.096  4.32   0.51}
   {M7  0.544  0.48   10.8   1.00}
-  {M8  1.6    3.4    10.0   1.00}
-  {M9  1.6    3.4    10.0   1.00}
+  {M8  2.0    0.5    5.0    1.00}
+  {M9  2.0    0.5    5.0    1.00}
 }
 set macro_straps {
   {M5  0.12   0.072  2.16   0.30}
@@ -148,6 +152,17 @@ set tap_distance        25.0
 # nets once the keep-outs are gone.
 set keep_resize_below_overflow 0.0
 
+# Tie cells stand this far from their load, one for each load. The tied-off
+# readback inputs of partitions 1 to 3 and the crossing buffers' write masks
+# shared two tie cells (r08 sign-off: slews up to 5.2 ns).
+set tie_separation 1.0
+
+# test_mode runs from the west edge to all four partitions and both clock
+# multiplexers. The functional mode holds it low, so it is freed, with its
+# value here, for the electrical repair (r08 sign-off: 0.8 ns edges at the
+# partitions).
+set repair_free_inputs {test_mode 0}
+
 set spine_top          [expr {$partition_y + $partition_height}]
 set spine_floor        [expr {$spine_top + 0.54}]
 set core_east          [expr {$die_width - $core_margin_x}]
@@ -164,13 +179,17 @@ set held_groups [list \
   [list $station_box {u_spine_stage.*} {}] \
 ]
 
-# Each lane group's weight-port mask register is set down beside its tx port,
-# in the egress strip's opening there, and held through global placement:
-# its only load is the gate on that port, but it is reset from the west end,
-# which otherwise pulls it there (r08 placement: wgt3_tx -56.4 ps at SS over
-# 510 um of wire from the west end).
+# Each lane group's weight-port mask register is set down in the egress
+# strip's opening at a tx port, and held through global placement: its only
+# load is the gate on that port, but it is reset from the west end, which
+# otherwise pulls it there (r08 placement: wgt3_tx -56.4 ps at SS over 510 um
+# of wire from the west end). Register 3 stands at port 2, 161 um from its
+# own: at port 3 the nearest tree net in the arrival window lay 230 um away,
+# and its clock came 154 ps after the mean (r08 clock tree).
+set mask_register_port {0 1 2 2}
 for {set g 0} {$g < 4} {incr g} {
-  set tx [expr {[lindex $partition_x $g] + 0.25 * $partition_width}]
+  set port [lindex $mask_register_port $g]
+  set tx [expr {[lindex $partition_x $port] + 0.25 * $partition_width}]
   lappend held_groups [list [list [expr {$tx - 2.0}] $core_margin_y [expr {$tx + 4.0}] $partition_y] \
         [list [format {tx_enable?\[%d?\]*} $g]] {}]
 }
@@ -209,13 +228,15 @@ lappend placement_keepouts [list $from $core_margin_y $core_east $partition_y]
 set register_trunk [list core_clock 60.0]
 
 # The weight-port mask registers stand alone beside their ports, and are hung
-# on the balanced tree like the SRAMs, each through a tap of its own.
-set tapped_registers [list {tx_enable*}]
+# on the balanced tree like the SRAMs, each through a tap of its own. So is
+# the partitions' reset register in the spine strip, which the tree builder
+# put on a short branch 95 ps before the mean (r09 clock tree).
+set tapped_registers [list {tx_enable*} {u_dispatch.part_rst_n*}]
 
-# The reset ports' bound counts from the registers' mean clock arrival,
-# which the top's tree cannot yet bring low enough. Its miss is listed
-# open, and detailed routing is judged on the other endpoints.
-set route_gate_ports {core_rst_n csi_rst_n}
+# In shift mode scan_clk passes both clock multiplexers, and the tree builds
+# delay in front of the earlier one's scan input.
+set scan_clock_port scan_clk
+
 
 # ----------------------------------------------------------------------------
 # Scan

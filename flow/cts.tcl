@@ -58,6 +58,14 @@ set tap_window      {30 140}
 set tap_candidates  8
 set sram_sizes      {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
+# Tapped registers sit on port paths, which are held to the mean at every
+# corner. Their taps are SLVT like the tree, since LVT taps that met the mean
+# at SS left a mask register 52 and 63 ps early at TT and FF (r08 sign-off).
+set port_sizes      {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+
+# Delay cell of the scan clock's alignment chain, SLVT like the tree
+set scan_delay_buffer BUFx2_ASAP7_75t_SL
+
 # Sizes tried on the delay buffers in front of the ungated registers
 set chain_sizes     {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
@@ -290,6 +298,7 @@ puts "cts: [llength $block_clocks] partition clock pins taken off the tree"
 # the tree is built the cell is kept from repair, which would otherwise clone
 # it for the paths that start at the partitions' clock pins.
 set clock_roots {}
+set root_clock [dict create]
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set port [$block findBTerm [get_full_name $source]]
@@ -316,6 +325,7 @@ foreach clock [all_clocks] {
     $root setLocation [$box xMin] [$box yMin]
     puts "cts: [$root getName] ([$largest getName]) moved beside port [$port getName]"
     lappend clock_roots $root
+    dict set root_clock [$root getName] [get_name $clock]
   }
 }
 if {$clock_roots ne {}} {
@@ -740,12 +750,13 @@ proc balance_gate {groups group} {
 # buffer, always the largest, stands at the clock pin and drives its 25 fF
 # with a sharp edge.
 proc tap_sram {iterm root clock} {
-  global tap_window tap_candidates sram_sizes sram_buffers
+  global tap_window tap_candidates sram_buffers
   set target [dict get $::target $clock]
   set block [ord::get_db_block]
   set sram [$iterm getInst]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set prefix [expr {[[$sram getMaster] isBlock] ? "clkbuf_sram" : "clkbuf_port"}]
+  set sram_sizes [expr {$prefix eq "clkbuf_sram" ? $::sram_sizes : $::port_sizes}]
   set name "${prefix}_[regsub -all {[^A-Za-z0-9]} [$sram getName] _]"
 
   if {![dict exists $sram_buffers $name]} {
@@ -992,6 +1003,122 @@ if {$block_clocks ne {}} {
   }
 }
 
+# ============================================================================
+# Scan clock
+# ============================================================================
+
+# In shift mode the scan clock passes every clock multiplexer, and the trees
+# behind them differ by some 200 ps. Hold between the domains and at the
+# scan ports then failed by up to 0.6 ns (r08 sign-off). Delay buffers in
+# front of the scan input of each early multiplexer bring every domain to
+# the latest one in shift mode; the functional clocks never pass them. The
+# shift mode is timed here on a clock of its own, which goes again after.
+proc shift_means {} {
+  set means [dict create]
+  set counts [dict create]
+  dict for {group pins} $::groups {
+    set clock [dict get $::group_clock $group]
+    foreach pin $pins {
+      dict incr counts $clock
+      set sum [expr {[dict exists $means $clock] ? [dict get $means $clock] : 0.0}]
+      dict set means $clock [expr {$sum + [late_arrival $pin]}]
+    }
+  }
+  dict for {clock sum} $means {
+    dict set means $clock [expr {$sum / [dict get $counts $clock]}]
+  }
+  return $means
+}
+
+# The clock multiplexers, once beside their ports, leave their select and
+# scan nets hundreds of um long. Those nets sit under case analysis, which
+# the resizer leaves alone, so they are repaired once here with the inputs
+# that the settings free, and the multiplexers open to buffering (r09 clock
+# tree: 1.25 ns edges at a multiplexer's select).
+if {[info exists repair_free_inputs]} {
+  foreach root $clock_roots {
+    $root setDoNotTouch 0
+  }
+  dict for {port value} $repair_free_inputs {
+    unset_case_analysis [get_ports $port]
+  }
+  estimate_parasitics -placement
+  repair_design
+  dict for {port value} $repair_free_inputs {
+    set_case_analysis $value [get_ports $port]
+  }
+  foreach root $clock_roots {
+    $root setDoNotTouch 1
+  }
+}
+
+set shift_report {}
+if {[info exists scan_clock_port] && [llength $clock_roots] > 1} {
+  set_case_analysis 1 [get_ports test_mode]
+  create_clock -name scan_align -period 10000 [get_ports $scan_clock_port]
+  set_propagated_clock [get_clocks scan_align]
+  estimate_parasitics -placement
+  set shift [shift_means]
+  set latest [tcl::mathfunc::max {*}[dict values $shift]]
+  lappend shift_report [format "%-30s %s" "shift-mode means before, ps" \
+    [join [lmap {c m} $shift {format "%s %.1f" $c $m}] ", "]]
+
+  foreach root $clock_roots {
+    set clock [dict get $root_clock [$root getName]]
+    if {![dict exists $shift $clock]} continue
+    set scan_pin {}
+    foreach iterm [$root getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [sta::find_pin [$root getName]/[[$iterm getMTerm] getName]]
+      if {"scan_align" in [lmap c [get_property $pin clocks] {get_name $c}]} {
+        set scan_pin $iterm
+      }
+    }
+    if {$scan_pin eq {}} {
+      error "cts: no scan clock input found on [$root getName]"
+    }
+    lassign [$root getLocation] x y
+    set touch [$root isDoNotTouch]
+    $root setDoNotTouch 0
+    set off  [expr {$latest - [dict get $shift $clock]}]
+    set count 0
+    while {$off > $balance_tolerance && $count < 60} {
+      set net [$scan_pin getNet]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_delay_buffer] scan_delay_${clock}_$count]
+      set behind [odb::dbNet_create $block scan_delay_${clock}_${count}_net]
+      $scan_pin connect $behind
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $behind
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      refresh [list $net $behind]
+      set shift [shift_means]
+      set was $off
+      set off [expr {$latest - [dict get $shift $clock]}]
+      incr count
+      if {$off < 0 && abs($off) > abs($was)} {
+        unbuffer $buffer
+        refresh [list $net]
+        set shift [shift_means]
+        set off $was
+        incr count -1
+        break
+      }
+    }
+    $root setDoNotTouch $touch
+    puts [format "cts: %d scan delay buffers in front of %s, %s %.1f ps before the latest domain in shift mode" \
+      $count [$root getName] $clock $off]
+  }
+
+  estimate_parasitics -placement
+  set shift [shift_means]
+  lappend shift_report [format "%-30s %s" "shift-mode means after, ps" \
+    [join [lmap {c m} $shift {format "%s %.1f" $c $m}] ", "]]
+  delete_clock [get_clocks scan_align]
+  unset_case_analysis [get_ports test_mode]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -1092,6 +1219,9 @@ foreach kind {tree delay dummy hold} {
   puts $report [format "%-30s %10d" "$kind buffers" [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]]
 }
 puts $report [format "%-30s %10d s" "run time" [expr {[clock seconds] - $start}]]
+foreach line $shift_report {
+  puts $report $line
+}
 
 puts $report "\nmean late arrival at SS by register group, ps"
 puts $report [format "%-44s %6s %10s %10s" group flops "tree" balanced]

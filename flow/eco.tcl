@@ -51,8 +51,10 @@ set_routing_layers \
 
 set block [ord::get_db_block]
 
-# Hold margin of the routed stages, in ps
-set hold_margin [expr {$level eq "csm_part" ? 6 : 0}]
+# Margins of the repair, in ps. At the top, sign-off read hold 5.8 ps worse
+# than the flow's final views (r08: -4.4 against +1.4 ps at an input port).
+set setup_margin 5
+set hold_margin  [expr {$level eq "csm_part" ? 6 : 8}]
 
 # ============================================================================
 # Parasitics
@@ -102,7 +104,7 @@ puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d c
 
 set repaired 0
 set touched {}
-if {$setup_before < 0 || $hold_before < $hold_margin || $slew_before || $cap_before} {
+if {$setup_before < $setup_margin || $hold_before < $hold_margin || $slew_before || $cap_before} {
   set repaired 1
 
   # Cells and connections before the edits
@@ -127,8 +129,8 @@ if {$setup_before < 0 || $hold_before < $hold_margin || $slew_before || $cap_bef
   if {$slew_before || $cap_before} {
     repair_design -slew_margin 20
   }
-  if {$setup_before < 0} {
-    repair_timing -setup -repair_tns 100
+  if {$setup_before < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   }
   repair_timing -hold -hold_margin $hold_margin
 

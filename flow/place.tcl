@@ -190,16 +190,56 @@ stitch_scan_chains $scan_groups $scan_max_length $sync_pattern $out_dir/4_place.
 global_connect
 
 # ============================================================================
+# Tie cells
+# ============================================================================
+
+# Synthesis leaves one tie cell for each constant, which at the top drove
+# up to 224 pins across the die. Where the settings ask, every load gets a
+# tie cell of its own beside it.
+if {[info exists tie_separation]} {
+  set tie_ports {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match TIE* [$master getName]]} continue
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ne "SIGNAL"} continue
+      set lib_cell [lindex [get_lib_cells */[$master getName]] 0]
+      set lib [get_name [get_property $lib_cell library]]
+      dict set tie_ports $lib/[$master getName]/[$mterm getName] 1
+    }
+  }
+  foreach port [dict keys $tie_ports] {
+    repair_tie_fanout -separation $tie_separation $port
+  }
+}
+
+# ============================================================================
 # Repair
 # ============================================================================
 
 estimate_parasitics -placement
+
+# The resizer leaves ports and nets under case analysis alone. Inputs that
+# the settings name are freed for the buffering and the electrical repair,
+# and held again for timing repair, since they open paths that the mode
+# never times.
+if {[info exists repair_free_inputs]} {
+  dict for {port value} $repair_free_inputs {
+    unset_case_analysis [get_ports $port]
+  }
+}
 
 # Every switching port gets a buffer of its own, so that a port never meets
 # logic directly and the outside load sees one known driver.
 buffer_ports -inputs -outputs
 
 repair_design
+
+if {[info exists repair_free_inputs]} {
+  dict for {port value} $repair_free_inputs {
+    set_case_analysis $value [get_ports $port]
+  }
+}
 repair_timing -setup -repair_tns 100
 
 detailed_placement
