@@ -31,6 +31,8 @@ r07    933f2f5     csm_part  sign-off    +27.3      0         +8.7    0         
 r07    933f2f5     csm_top   glob. route -47.2     -199.3    +6.0    0         n/r    n/r       n/r
 r08    cc95d90     csm_part  sign-off    +27.3      0         +8.7    0         0      n/r       5,677 / 14,475
 r08    b6acdb1+    csm_top   glob. route +16.4      0         +6.0    0         n/r    n/r       n/r
+r09    adb8b91     csm_top   glob. route +18.8      0         +6.0    0         n/r    n/r       n/r
+r09    adb8b91     csm_top   sign-off    -17.2      -280.6    -68.1   0         0      22,866    3,322 / 78,114
 =====  ==========  ========  ==========  =========  ========  ======  ========  =====  ========  ========================
 
 n/r: not reached by the run. +: the RTL of that commit with the back-end
@@ -50,7 +52,9 @@ commit, whose RTL differed from it in small ways.
 * r06_signoff_part.rst: the partition through make to GDS, full sign-off.
 * r07_clock_taps.rst: the partition on tapped SLVT trees, the top to global route.
 * r08_signoff_part_route_top.rst: the partition signed off, the top through detailed route.
+* r09_signoff_top.rst: the top's first full sign-off, its fixes, and a full sign-off run of the rebuilt top without its ECO stage.
 
-runs/signoff.csv holds the main figures of the partition's r08 sign-off. It
-is written by ``signoff run signoff/csm_part.toml --record`` and is not edited
-by hand.
+runs/signoff.csv holds the main figures of the partition's r08 sign-off and
+of the top's r09 sign-off. It is written by ``signoff run NAME.toml --record``
+and is not edited by hand. The r09 sign-off row gives the worst hold of
+either mode (shift mode at FF); its functional hold is -5.4 ps.
