@@ -9,7 +9,7 @@ subbands. The block is built on the ASAP7 kit in two levels: a partition
 (csm_part, module csm_partition) hardened once and placed four times, and the
 top (csm_top), closed at core_clk 1,105.92 MHz.
 
-![csm_top placed, run r04](runs/r04_csm_top_place.png)
+![csm_top routed, run r09](runs/r09_csm_top_final.png)
 
 ## Status
 
@@ -17,18 +17,21 @@ The block is **not signed off**. The partition is signed off: on an empty
 build folder, make rebuilt it to GDS (run r08, commit f17aa39; its figures
 equal run r07's) and `signoff run signoff/csm_part.toml` ended in
 `SIGNOFF PASS` on commit cc95d90: setup +27.3 ps at SS, hold +8.7 ps, IR drop
-0.30% on VDD and 0.33% on VSS, 44.76 mW, no router violation. The top, on the
-frozen RTL, meets setup at global route (+16.4 ps at SS, hold +6.0 ps,
-no overflow, run r08) and was routed to GDS with 0 router violations; with
-extracted parasitics its final views miss setup by 39.8 ps at SS (hold
-+1.4 ps). Its ECO stage, sign-off, flat timing and skew across the levels
-have not been run yet. Its reset ports' bounds miss by up to 51.1 ps, and the mask
-register of wgt3_tx is clocked 154 ps after the mean. RC correlation misses
-its goal for capacitance. The RTL is frozen (see "RTL freeze" below). Open
-items stand in `signoff/pending`. The placement figures below come from
-commit `ceffe2a` (run r04) unless a later run is named. `make signoff`
-runs every level and check in turn; it has not yet been run from a clean
-checkout in one go.
+0.30% on VDD and 0.33% on VSS, 44.76 mW, no router violation. The top was
+built by make on commit adb8b91 to GDS with 0 router violations (run r09) and
+signed off in full on its final views without the ECO stage: `SIGNOFF FAIL`,
+25 checks passed, rtl, slack, clocks and electrical failed.
+It passes DRC, LVS, IR drop (1.87% VDD, 2.11% VSS), crossings, equivalence,
+gate-level simulation, power and routing. It misses setup by 17.2 ps and
+hold by up to 5.4 ps in the functional mode, hold by up to 68 ps in shift
+mode, the port-register skew at one mask register, 43 slew limits, and the
+rtl check, whose register pairing a synthesis setting confuses. The ECO
+stage, which repairs the functional setup and hold, did not finish its
+routing in run r09. RC correlation misses its goal at both levels. The RTL
+is frozen (see "RTL freeze" below). Open items stand in `signoff/pending`.
+The placement figures below come from commit `ceffe2a` (run r04) unless a
+later run is named. `make signoff` runs every level and check in turn; it
+has not yet been run from a clean checkout in one go.
 
 The specification's targets against the measured results are listed below.
 
@@ -43,14 +46,14 @@ The specification's targets against the measured results are listed below.
 | Block cells, as placed                   | about 116,000        | 164,703 (4 x 36,139 + 20,147)         | r04                     |
 | Partition utilization                    | 46%                  | 47.46% placed, 52.17% final           | r08, make utilization   |
 | Outline                                  | about 6:1            | 688.28 x 114.75 um (6.0:1)            | r04, csm_top            |
-| Scan chains, shifted clean               | <= 600 flops         | 535 (partition, final netlist), 515 (top, placed) | r08 partition, r04 top, make scan-shift |
-| SLVT share                               | <= 25% of cells      | 4.72% (partition, final), 6.0% (top, placed) | r08 partition, r04 top |
+| Scan chains, shifted clean               | <= 600 flops         | 535 (partition), 515 (top), both on final netlists | r08 partition, r09 top, make scan-shift |
+| SLVT share                               | <= 25% of cells      | 4.72% (partition), 8.89% (top), final | r08 partition, r09 top |
 | Mutants caught                           | 26 of 30, 14 of 20   | part 30 and 20, top 29 and 18         | signoff mutants         |
 | RTL coverage, lines and branches         | >= 90%               | part 100% and 99.5%, top 99.6% and 97.8% | signoff coverage, frozen RTL |
-| core_clk skew                            | <= 100 ps            | port registers within 16.9 ps of the mean in the partition at SS; across levels not run | r08, csm_part sign-off |
-| Static IR drop                           | 0.5% part, 2.5% top  | 0.30% VDD, 0.33% VSS in the partition; top not run | r08, csm_part sign-off |
-| RC correlation                           | 10% for 90% of nets  | partition: R 31.0% (fitted 100%), C 65.0% (fitted 62.8%); top not run | r08, make rc-correlation |
-| Setup and hold at sign-off               | no violation         | +27.3 ps setup, +8.7 ps hold; top not run | r08, csm_part sign-off |
+| core_clk skew                            | <= 100 ps            | across both levels 86.9 ps SS, 96.5 ps TT, 105.7 ps FF | r09, make flat-timing |
+| Static IR drop                           | 0.5% part, 2.5% top  | partition 0.30% VDD, 0.33% VSS; top 1.87% VDD, 2.11% VSS | r08 and r09 sign-off |
+| RC correlation                           | 10% for 90% of nets  | partition: R 31.0%, C 65.0%; top: R 29.7%, C 37.8% (fitted R 100% at both) | r08 and r09, make rc-correlation |
+| Setup and hold at sign-off               | no violation         | partition +27.3 ps, +8.7 ps; top -17.2 ps, -5.4 ps (functional), -68.1 ps (shift hold), no ECO | r08 and r09 sign-off |
 
 KEPT, the number of kept entries and lanes per subband-layer, is 12, the
 smallest allowed, and the partition is still 39% above its planned size; the
@@ -65,8 +68,11 @@ Known weaknesses of the verification:
   credits (csm_store.sv). Each shows only with more than four stores waiting
   in a partition's queue, which no traffic that the specification allows
   builds up, because reads hold stores for at most 5 cycles in 7.
-* Gate-level simulation, equivalence and crossings have been run on the
-  routed partition (r08 sign-off), not at the top.
+* The rtl check at the top pairs registers of three memories folded by
+  synthesis with the wrong RTL words (run r09); equivalence to the
+  synthesized netlist and gate-level simulation pass at both levels.
+* Flat timing reads the partition with the flow's OpenRCX parasitics, not
+  sign-off's.
 * The flow's own RC estimate differs from OpenRCX by more than 10% on a third
   of the partition's nets for capacitance (run r08); the fitted layer values
   in flow/rc_fit.tcl are not yet read by the flow.
