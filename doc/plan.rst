@@ -605,17 +605,22 @@ reference.
        paths into the partitions.
    * - shift-mode hold, after the clock tree
      - not checked (the scan clock's 10 ns period)
-     - csm_top: 10 ps, and 30 ps on paths from ports, into ports or
-       partitions, or between the trees of different clock multiplexers;
-       csm_part: 0 ps
+     - csm_top: 10 ps; 30 ps on paths into ports or partitions, or
+       between the trees of different clock multiplexers; 60 ps on paths
+       from input ports. csm_part: 0 ps
      - The earlier stages time the functional mode only. In shift mode the
        scan clock passes both clock multiplexers and the ports count from
-       the mean over all registers, so paths across the trees see their
-       skew. Such paths read 15 to 17 ps worse on the routed top than after
-       the tree, and sign-off about 15 ps worse again (run r09); paths
-       within one tree drift little and keep 10 ps. The functional setup
-       and hold that the new buffers may touch are repaired again at
-       global route.
+       the register nearest the mean over all registers, so paths across
+       the trees see their skew. Such paths read 15 to 17 ps worse on the
+       routed top than after the tree, and sign-off about 15 ps worse again
+       (run r09); paths within one tree drift little and keep 10 ps. The
+       ingress inputs read 42 ps worse at sign-off than at this stage
+       (run r10), since the register nearest the mean then lay on an
+       earlier branch of the core tree, so inputs keep 60 ps. The stage
+       reads the clock gates without the scan-enable condition on their
+       clock arcs, as sign-off does, or the registers behind them go
+       untimed in shift mode. The functional setup and hold that the new
+       buffers may touch are repaired again at global route.
    * - global route
      - 2% (18 ps)
      - 12 ps in csm_part, 6 ps in csm_top

@@ -83,6 +83,12 @@ for {set g 0} {$g < 4} {incr g} {
 }
 
 set macro_halo           0.54
+
+# Rows stop this far from the macros' west and east sides. At 0.54 um the
+# repair buffers that legalization put 0.6 and 1.3 um west of u_part1 left
+# two spacing markers to its obstruction on nets running up its edge (r10
+# detailed route); moved 2 um further off, the same nets routed clean.
+set macro_halo_x         2.16
 set pin_band_width       3.0
 set pin_band_density    50
 
@@ -185,8 +191,12 @@ set held_groups [list \
 # otherwise pulls it there (r08 placement: wgt3_tx -56.4 ps at SS over 510 um
 # of wire from the west end). Register 3 stands at port 2, 161 um from its
 # own: at port 3 the nearest tree net in the arrival window lay 230 um away,
-# and its clock came 154 ps after the mean (r08 clock tree).
-set mask_register_port {0 1 2 2}
+# and its clock came 154 ps after the mean (r08 clock tree). Register 1
+# stands at port 0, 160 um from its own: at port 1 its link crosses u_part1
+# from the spine, 146 um without room for a repeater, and the only tap under
+# the 90 ps link-slew limit came 118 ps after the mean (clock tree of the
+# run after r10); r10's link there reached 213 ps of slew at sign-off.
+set mask_register_port {0 0 2 2}
 for {set g 0} {$g < 4} {incr g} {
   set port [lindex $mask_register_port $g]
   set tx [expr {[lindex $partition_x $port] + 0.25 * $partition_width}]
@@ -233,12 +243,13 @@ set register_trunk [list core_clock 60.0]
 # put on a short branch 95 ps before the mean (r09 clock tree).
 set tapped_registers [list {tx_enable*} {u_dispatch.part_rst_n*}]
 
-# The mask registers met the mean at the clock tree, but after routing the
-# mean rose and the taps did not: sign-off read the mask register of wgt2_tx
-# 55, 68 and 78 ps early at SS, TT and FF (r09), against 45.2 ps allowed.
-# Their taps aim this far past the tree's mean at SS, in ps.
+# Their taps aim this far past the tree's mean at SS, in ps. Without the
+# link repeater, the links slowed after routing and sign-off read the mask
+# register of wgt2_tx 55 to 78 ps early (r09); with it and an offset of
+# 45 ps, tx_enable[1] came 102 ps late at SS (r10, limit 45.2 ps), so the
+# taps aim at the mean.
 set port_tap_registers [list {tx_enable*}]
-set port_tap_offset    45.0
+set port_tap_offset    0.0
 
 # In shift mode scan_clk passes both clock multiplexers, and the tree builds
 # delay in front of the earlier one's scan input.

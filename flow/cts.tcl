@@ -755,6 +755,37 @@ proc balance_gate {groups group} {
 # size that bring the SRAM closest to the register mean are kept. The pin
 # buffer, always the largest, stands at the clock pin and drives its 25 fF
 # with a sharp edge.
+# The point nearest (x, y) in dbu that lies outside every macro and its
+# rows' halo, for a repeater whose midpoint falls on a partition: there
+# legalization would move it, and the link's slew would be judged on a place
+# that it never takes (r10: tx_enable[1]'s repeater went 52 um south, and its
+# input slew read 58 ps at the tree and 213 ps at sign-off).
+proc off_macros {x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo_x [expr {[info exists ::macro_halo_x] ? $::macro_halo_x : $::macro_halo}]
+  set gap_x [expr {round(($halo_x + 0.5) * $dbu)}]
+  set gap_y [expr {round(($::macro_halo + 0.5) * $dbu)}]
+  set core [$block getCoreArea]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $gap_x}]
+    set x1 [expr {[$box xMax] + $gap_x}]
+    set y0 [expr {[$box yMin] - $gap_y}]
+    set y1 [expr {[$box yMax] + $gap_y}]
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set exits {}
+    if {$x0 >= [$core xMin]} { lappend exits [list [expr {$x - $x0}] $x0 $y] }
+    if {$x1 <= [$core xMax]} { lappend exits [list [expr {$x1 - $x}] $x1 $y] }
+    if {$y0 >= [$core yMin]} { lappend exits [list [expr {$y - $y0}] $x $y0] }
+    if {$y1 <= [$core yMax]} { lappend exits [list [expr {$y1 - $y}] $x $y1] }
+    if {$exits eq {}} continue
+    lassign [lindex [lsort -integer -index 0 $exits] 0] distance x y
+  }
+  return [list $x $y]
+}
+
 proc tap_sram {iterm root clock} {
   global tap_window tap_candidates sram_buffers tap_slew_limit
   set block [ord::get_db_block]
@@ -856,7 +887,7 @@ proc tap_sram {iterm root clock} {
     [$buffer findITerm A] connect $net
     $buffer setLocation [expr {round($x)}] [expr {round($y)}]
     if {$repeater ne "NULL"} {
-      $repeater setLocation [expr {round(($x + $pin_x) / 2)}] [expr {round(($y + $pin_y) / 2)}]
+      $repeater setLocation {*}[off_macros [expr {round(($x + $pin_x) / 2)}] [expr {round(($y + $pin_y) / 2)}]]
     }
     foreach size $sram_sizes {
       $buffer swapMaster [[ord::get_db] findMaster $size]
@@ -876,7 +907,7 @@ proc tap_sram {iterm root clock} {
   [$buffer findITerm A] connect $net
   $buffer setLocation [expr {round($x)}] [expr {round($y)}]
   if {$repeater ne "NULL"} {
-    $repeater setLocation [expr {round(($x + $pin_x) / 2)}] [expr {round(($y + $pin_y) / 2)}]
+    $repeater setLocation {*}[off_macros [expr {round(($x + $pin_x) / 2)}] [expr {round(($y + $pin_y) / 2)}]]
   }
   $buffer swapMaster [[ord::get_db] findMaster $size]
   refresh [concat [list $net $link $clock_net] $far_nets]

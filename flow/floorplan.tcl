@@ -144,11 +144,13 @@ check_macros
 # Rows, taps and keep-outs
 # ============================================================================
 
+# A level may cut its rows further off the macros' sides (macro_halo_x).
+set halo_x [expr {[info exists macro_halo_x] ? $macro_halo_x : $macro_halo}]
 tapcell \
   -distance       $tap_distance \
   -tapcell_master $::tap_cell \
   -endcap_master  $::tap_cell \
-  -halo_width_x   $macro_halo \
+  -halo_width_x   $halo_x \
   -halo_width_y   $macro_halo
 
 # Half-density band in front of each memory's pin edge, so that hold buffers
@@ -163,8 +165,8 @@ foreach inst [$block getInsts] {
   set x1 [um [$box xMax]]
   set y1 [um [$box yMax]]
   switch [pin_side $inst] {
-    west  { set region [list [expr {$x0 - $macro_halo - $pin_band_width}] $y0 [expr {$x0 - $macro_halo}] $y1] }
-    east  { set region [list [expr {$x1 + $macro_halo}] $y0 [expr {$x1 + $macro_halo + $pin_band_width}] $y1] }
+    west  { set region [list [expr {$x0 - $halo_x - $pin_band_width}] $y0 [expr {$x0 - $halo_x}] $y1] }
+    east  { set region [list [expr {$x1 + $halo_x}] $y0 [expr {$x1 + $halo_x + $pin_band_width}] $y1] }
     south { set region [list $x0 [expr {$y0 - $macro_halo - $pin_band_width}] $x1 [expr {$y0 - $macro_halo}]] }
     north { set region [list $x0 [expr {$y1 + $macro_halo}] $x1 [expr {$y1 + $macro_halo + $pin_band_width}]] }
   }

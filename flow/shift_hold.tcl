@@ -27,6 +27,33 @@ set start [clock seconds]
 # Libraries and design
 # ============================================================================
 
+# OpenSTA passes no clock edge through an ICG cell whose SE is held at 1, as
+# the shift mode holds scan_en, because the cell's CLK to GCLK arcs carry the
+# condition "(ENA) + (!ENA * SE)". The registers behind every clock gate then
+# go untimed here, though sign-off times them: the ingress inputs into
+# u_ingress.stage1_data went untimed here and read -50.3 ps at sign-off
+# (r10). This stage therefore reads copies of the cell libraries without that
+# condition, in $out_dir/shift_lib, and fails if no library had one to take
+# off.
+set icg_condition {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$}
+set freed_arcs 0
+proc shift_library {file} {
+  set input [open $file]
+  set text [read $input]
+  close $input
+  set count [regsub -all -line $::icg_condition $text {} text]
+  if {$count == 0} {
+    return $file
+  }
+  file mkdir $::out_dir/shift_lib
+  set copy $::out_dir/shift_lib/[file tail $file]
+  set output [open $copy w]
+  puts -nonewline $output $text
+  close $output
+  incr ::freed_arcs $count
+  return $copy
+}
+
 define_corners ss ff
 foreach corner {SS FF} {
   set files $::lib_files($corner)
@@ -34,9 +61,13 @@ foreach corner {SS FF} {
     lappend files {*}$block_libs($corner)
   }
   foreach file $files {
-    read_liberty -corner [string tolower $corner] $file
+    read_liberty -corner [string tolower $corner] [shift_library $file]
   }
 }
+if {$freed_arcs == 0} {
+  error "shift_hold: no clock-gate arc with the scan-enable condition in the libraries"
+}
+puts "shift_hold: $freed_arcs clock-gate arcs read without their scan-enable condition"
 
 read_db $out_dir/5_1_cts.odb
 source $::rc_file
@@ -60,12 +91,22 @@ set block [ord::get_db_block]
 # of 30 ps on every path added 1,504 buffers on r09's tree, most of them on
 # scan paths between neighbours at FF. The partition met shift-mode hold at
 # sign-off without repair (run r08) and is repaired only where it misses.
+#
+# Paths from an input port into a tree whose scan clock passes the scan delay
+# chain keep the port margin. Their budget counts from the register nearest
+# the mean, on the core tree, whose scan clock runs through the long repeated
+# net to the spine's multiplexer; that net read 37 ps slower here than on the
+# routed layout, and the chain stayed as it was. The ingress inputs into the
+# csi registers thus read 42 ps worse at sign-off than here (r10: -7.9 ps
+# here once the gated registers were timed, -50.3 ps at sign-off).
 if {$level eq "csm_top"} {
   set base_margin  10
   set cross_margin 30
+  set port_margin  60
 } else {
   set base_margin  0
   set cross_margin 0
+  set port_margin  0
 }
 
 # The tree a register hangs on: the first cell up its clock net that is no
@@ -137,37 +178,62 @@ set repair [expr {![info exists ::env(SHIFT_HOLD_REPAIR)] || $::env(SHIFT_HOLD_R
 
 set cells_before [llength [$block getInsts]]
 set cross_count 0
-if {$repair && min($ss_before, $ff_before) < $cross_margin} {
+set port_count 0
+
+# The clock multiplexers behind the scan delay chain that the clock tree
+# stage puts in front of the earlier domains.
+set delayed_roots {}
+foreach inst [$block getInsts] {
+  if {![string match scan_delay_* [$inst getName]]} continue
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {![string match scan_delay_* [[$load getInst] getName]]} {
+      lappend delayed_roots [[$load getInst] getName]
+    }
+  }
+}
+set delayed_roots [lsort -unique $delayed_roots]
+puts "shift_hold: trees behind the scan delay chain: [expr {$delayed_roots eq {} ? "none" : [join $delayed_roots ", "]}]"
+set top_margin [expr {max($cross_margin, $port_margin)}]
+if {$repair && min($ss_before, $ff_before) < $top_margin} {
   set was [dict create]
   foreach inst [$block getInsts] {
     dict set was [$inst getName] [$inst getPlacementStatus]
   }
   repair_timing -hold -hold_margin $base_margin
 
-  # Endpoints of paths from a port or from another tree, or into a port or
-  # a partition, that are under the cross margin.
+  # Endpoints of paths from a port into a tree behind the scan delay chain
+  # under the port margin; of other paths from a port or another tree, or
+  # into a port or a partition, under the cross margin.
+  set ports [dict create]
   set cross [dict create]
   set others {}
   foreach corner {ss ff} {
     foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
-                    -endpoint_path_count 1 -slack_max $cross_margin] {
+                    -endpoint_path_count 1 -slack_max $top_margin] {
       set end   [get_property $path endpoint]
       set begin [get_property $path startpoint]
+      set slack [get_property $path slack]
       set name  [get_full_name $end]
       set end_root   [register_root $end]
       set start_root [register_root $begin]
-      if {$end_root eq "" || $start_root eq "" || $start_root ne $end_root} {
+      if {$start_root eq "" && $end_root in $delayed_roots && $slack < $port_margin} {
+        dict set ports $name $end
+      } elseif {($end_root eq "" || $start_root eq "" || $start_root ne $end_root) && $slack < $cross_margin} {
         dict set cross $name $end
       } else {
         lappend others $end
       }
     }
   }
+  set cross [dict merge $cross $ports]
   set cross_count [dict size $cross]
+  set port_count  [dict size $ports]
   puts "shift_hold: $cross_count endpoints from ports or other trees under $cross_margin ps"
+  puts "shift_hold: $port_count endpoints from ports under $port_margin ps"
 
   # A second round at the cross margin, with the other endpoints' hold cut
-  # for its length only.
+  # for its length only, and a third at the port margin, with every other
+  # endpoint's hold cut.
   set others [lsort -unique $others]
   set others [lmap pin $others {expr {[dict exists $cross [get_full_name $pin]] ? [continue] : $pin}}]
   if {$cross_count} {
@@ -175,6 +241,16 @@ if {$repair && min($ss_before, $ff_before) < $cross_margin} {
       set_false_path -hold -to $others
     }
     repair_timing -hold -hold_margin $cross_margin
+    if {$port_count && $port_margin > $cross_margin} {
+      set cut [dict values [dict filter $cross script {name pin} {expr {![dict exists $ports $name]}}]]
+      if {$cut ne {}} {
+        set_false_path -hold -to $cut
+      }
+      repair_timing -hold -hold_margin $port_margin
+      if {$cut ne {}} {
+        reset_hold_to $cut
+      }
+    }
     if {$others ne {}} {
       reset_hold_to $others
     }
@@ -216,7 +292,10 @@ puts $report [format "%-30s %10.1f %10.1f" "hold WNS at FF, ps" $ff_before $ff_a
 puts $report [format "%-30s %10.1f %10.1f" "hold TNS at FF, ps" $ff_tns_before $ff_tns_after]
 puts $report [format "%-30s %10d" "base hold margin, ps" $base_margin]
 puts $report [format "%-30s %10d" "cross hold margin, ps" $cross_margin]
+puts $report [format "%-30s %10d" "port hold margin, ps" $port_margin]
 puts $report [format "%-30s %10d" "cross endpoints repaired" $cross_count]
+puts $report [format "%-30s %10d" "port endpoints repaired" $port_count]
+puts $report [format "%-30s %10d" "clock-gate arcs freed" $freed_arcs]
 puts $report [format "%-30s %10d" "cells added" $added]
 puts $report [format "%-30s %10d s" "run time" [expr {[clock seconds] - $start}]]
 puts $report ""

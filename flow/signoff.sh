@@ -6,11 +6,14 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
+# The partition's sign-off runs beside the top's layout on these jobs.
+part_jobs=${PART_JOBS:-6}
+# RECORD=1 renews runs/signoff.csv with the figures of these runs.
+record=${RECORD:+--record}
 logs=build/signoff_logs
 mkdir -p "$logs"
-passed=0
-failed=0
-failures=""
+results=$logs/results.txt
+: > "$results"
 
 step() {
   local name=$1
@@ -18,26 +21,27 @@ step() {
   local log=$logs/$name.log
   local start=$(date +%s)
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+    echo "PASS $name" >> "$results"
     echo "PASS  $name  ($(( $(date +%s) - start )) s)"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
+    echo "FAIL $name" >> "$results"
     echo "FAIL  $name  ($(( $(date +%s) - start )) s), log $log"
     tail -n 15 "$log" | sed 's/^/      /'
   fi
 }
 
-# Layouts
+# Layouts. The partition's sign-off needs only its own layout, so it runs
+# while the top is built. A run counts here only with SIGNOFF PASS, so a run
+# left OPEN by the pending list still shows as a failed step.
 step part_final     make final LEVEL=csm_part ECO=1 THREADS=$threads
 step part_abstract  make abstract LEVEL=csm_part ECO=1 THREADS=$threads
+step part_signoff   sh -c "signoff run signoff/csm_part.toml -j $part_jobs $record | tee $logs/part_verdict.txt; grep -q '^SIGNOFF PASS' $logs/part_verdict.txt" &
+part_pid=$!
 step top_final      make final LEVEL=csm_top ECO=1 THREADS=$threads
 step feed_points    python3 flow/power_sources.py --check build/csm_top/3_pdn.sources signoff/csm_top.toml
+wait $part_pid
 
-# Sign-off, partition first. A run counts here only with SIGNOFF PASS, so a
-# run left OPEN by the pending list still shows as a failed step.
-step part_signoff   sh -c "signoff run signoff/csm_part.toml -j $threads | tee $logs/part_verdict.txt; grep -q '^SIGNOFF PASS' $logs/part_verdict.txt"
-step top_signoff    sh -c "signoff run signoff/csm_top.toml -j $threads | tee $logs/top_verdict.txt; grep -q '^SIGNOFF PASS' $logs/top_verdict.txt"
+step top_signoff    sh -c "signoff run signoff/csm_top.toml -j $threads $record | tee $logs/top_verdict.txt; grep -q '^SIGNOFF PASS' $logs/top_verdict.txt"
 
 # Project checks on the final layouts
 step part_scan      make scan-shift LEVEL=csm_part SCAN_DB=build/csm_part/6_final.odb
@@ -52,5 +56,8 @@ step part_slvt      make slvt-share LEVEL=csm_part
 step top_slvt       make slvt-share LEVEL=csm_top
 step part_util      make utilization LEVEL=csm_part
 
+passed=$(grep -c '^PASS ' "$results")
+failed=$(grep -c '^FAIL ' "$results")
+failures=$(awk '/^FAIL /{printf " %s", $2}' "$results")
 echo "signoff: $passed passed, $failed failed${failures:+:$failures}"
-[ $failed -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
