@@ -122,6 +122,26 @@ expect floorplan_west_bank_r0 "FAIL settings fakeram_256x64" \
     CHECK_SETTINGS="$cases/check_floorplan_west_bank_r0.cfg.tcl"
 
 # ----------------------------------------------------------------------------
+# Shift-mode hold stage
+# ----------------------------------------------------------------------------
+
+# shift_hold_libs: a technology folder whose sequential libraries already
+# lack the clock gates' scan-enable condition, which the stage must find.
+shift_hold_libs() {
+  mkdir -p "$scratch/tech_noicg/lib" "$scratch/shift"
+  for lib in "$tech"/lib/*SEQ*; do
+    sed '/when : "(ENA) + (!ENA \* SE)";/d' "$lib" > "$scratch/tech_noicg/lib/$(basename "$lib")"
+  done
+  old=$(cd "$tech" && pwd)
+  new=$(cd "$scratch/tech_noicg" && pwd)
+  sed "s|$old/lib/\([^ ]*SEQ[^ ]*\)|$new/lib/\1|g" "$tech/setup.tcl" > "$scratch/tech_noicg/setup.tcl"
+  env LEVEL=csm_part TECH_DIR="$scratch/tech_noicg" THREADS="$threads" BUILD_DIR="$build" \
+    OUT_DIR="$scratch/shift" openroad -no_init -exit flow/shift_hold.tcl
+}
+
+expect shift_hold_libs "no clock-gate arc with the scan-enable condition" shift_hold_libs
+
+# ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 
