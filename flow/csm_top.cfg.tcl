@@ -192,11 +192,13 @@ set held_groups [list \
 # of wire from the west end). Register 3 stands at port 2, 161 um from its
 # own: at port 3 the nearest tree net in the arrival window lay 230 um away,
 # and its clock came 154 ps after the mean (r08 clock tree). Register 1
-# stands at port 0, 160 um from its own: at port 1 its link crosses u_part1
-# from the spine, 146 um without room for a repeater, and the only tap under
-# the 90 ps link-slew limit came 118 ps after the mean (clock tree of the
-# run after r10); r10's link there reached 213 ps of slew at sign-off.
-set mask_register_port {0 0 2 2}
+# stands at port 2 too, 161 um from its own: at port 1 its link crosses
+# u_part1 from the spine, 146 um without room for a repeater, and the only
+# tap under the 90 ps link-slew limit came 118 ps after the mean (r11's first
+# clock tree); r10's link there reached 213 ps of slew at sign-off. Held at
+# port 0 instead, it made global placement diverge (GPL-0305 after 3,850
+# iterations, r11).
+set mask_register_port {0 2 2 2}
 for {set g 0} {$g < 4} {incr g} {
   set port [lindex $mask_register_port $g]
   set tx [expr {[lindex $partition_x $port] + 0.25 * $partition_width}]

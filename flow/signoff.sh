@@ -41,6 +41,14 @@ step top_final      make final LEVEL=csm_top ECO=1 THREADS=$threads
 step feed_points    python3 flow/power_sources.py --check build/csm_top/3_pdn.sources signoff/csm_top.toml
 wait $part_pid
 
+# The top's sign-off and checks need its final layout; without it they
+# would fail on missing files and write partial figures to the record.
+if grep -q '^FAIL top_final' "$results"; then
+  echo "FAIL top_signoff (not run: top_final failed)" | tee -a "$results"
+  echo "signoff: $(grep -c '^PASS ' "$results") passed, $(grep -c '^FAIL ' "$results") failed, top not signed off"
+  exit 1
+fi
+
 step top_signoff    sh -c "signoff run signoff/csm_top.toml -j $threads $record | tee $logs/top_verdict.txt; grep -q '^SIGNOFF PASS' $logs/top_verdict.txt"
 
 # Project checks on the final layouts
