@@ -9,41 +9,34 @@ subbands. The block is built on the ASAP7 kit in two levels: a partition
 (csm_part, module csm_partition) hardened once and placed four times, and the
 top (csm_top), closed at core_clk 1,105.92 MHz.
 
-![csm_top routed, run r10](runs/r10_csm_top_final.png)
+![csm_top routed, run r11](runs/r11_csm_top_final.png)
 
 ## Status
 
-The block is **not signed off**. The partition is signed off: on an empty
-build folder, make rebuilt it to GDS (run r08, commit f17aa39; its final
-views come from the routed database without the ECO stage) and
-`signoff run signoff/csm_part.toml` ended in `SIGNOFF PASS` on commit
-cc95d90: setup +27.3 ps at SS, hold +8.7 ps, IR drop 0.30% on VDD and 0.33%
-on VSS, 44.76 mW, no router violation. The scripts have changed since, and
-the partition has not been rebuilt with them in the main build.
+The block is **not signed off**. Figures below come from run r11 (record
+`runs/r11_clean_build.rst`), built in a clean clone on commits d175de0 to
+a352871 and signed off in full at both levels with `--record`.
 
-The top was rebuilt from synthesis on the scripts of commit 7fe48f5 (run
-r10): make took it through detailed routing, which stopped on two router
-markers beside a partition; its ECO stage (threshold swaps, which move no
-wire) and final stage were then run by their stage commands. A full
-`signoff run signoff/csm_top.toml` on those final views ended in
-`SIGNOFF FAIL`; the ECO stage, which now also routes the marked nets again,
-then cleared the two markers (`signoff run --only
-routing,slack,clocks,electrical,lvs`: routing and LVS pass). Setup and hold in the functional mode now pass at SS, TT and
-FF, as do DRC, LVS, equivalence, gate-level simulation, the bench, coverage,
-crossings, IR drop, power, placement and the grid. Still failing: hold in
-shift mode (-50.3 ps at SS on 62 ingress inputs), the port skew of one mask
-register (101.9 ps late at SS, limit 45.2 ps) and 23 slew limits. The rtl check differed on 53 registers,
-all through constant or merged bits of the polar converter's angle
-registers and of the ingress's saved marker; with those bits listed under
-`[[retimed]]`, `signoff run --only rtl` passes on the same netlist (78 of
-11,687 compare points rest on random cycles). RC correlation
-misses its goal at both levels. The RTL is frozen (see "RTL freeze" below).
-Open items stand in `signoff/pending`; run r10's record is
-`runs/r10_top_shift_taps.rst`. The placement figures below come from commit
-`ceffe2a` (run r04) unless a later run is named. `make signoff` runs every
-level and check in turn; it has not yet been run from a clean checkout in
-one go, and at present stops at the top's route stage on the same two
-markers, which the ECO stage only mends after it.
+* csm_part: `SIGNOFF FAIL`, 25 checks pass; setup +24.8 ps, hold +7.6 ps,
+  IR drop 0.30% / 0.35%, 44.75 mW. It fails only the clock slew limit at TT
+  (62.2 ps against 60 ps on 9 clock pins). Its earlier sign-off, run r08 on
+  commit cc95d90, ended in `SIGNOFF PASS`.
+* csm_top: `SIGNOFF FAIL`, 24 checks pass; setup +4.2 ps and hold +0.7 ps in
+  both modes at SS, TT and FF (shift-mode hold now passes), DRC, LVS,
+  routing, equivalence, gate-level simulation, bench, coverage, mutants,
+  rtl, crossings, IR drop and power pass. Open: one mask register's port skew
+  (53.7 ps early at TT, limit 45.2 ps), 18 slews, and the levels check,
+  which follows the partition's verdict.
+* core_clk skew across both levels is within 100 ps at every corner (83.8,
+  90.4, 99.6 ps); flat timing misses functional setup by 5.2 ps and shift
+  hold at FF by 8.5 ps; RC correlation misses its goal at both levels.
+* `make signoff` has not yet run from a clean checkout in one go: in r11
+  the top's route stage stopped on one router marker, and the top's ECO and
+  final stages and the steps after them were run by their stage commands.
+
+Open items stand in `signoff/pending`. The RTL is frozen (see "RTL freeze"
+below). The placement figures below come from commit `ceffe2a` (run r04)
+unless a later run is named.
 
 The specification's targets against the measured results are listed below.
 
@@ -62,10 +55,10 @@ The specification's targets against the measured results are listed below.
 | SLVT share                               | <= 25% of cells      | 4.72% (partition), 8.79% (top), final | r08 partition, r10 top |
 | Mutants caught                           | 26 of 30, 14 of 20   | part 30 and 20, top 29 and 18         | signoff mutants         |
 | RTL coverage, lines and branches         | >= 90%               | part 100% and 99.5%, top 99.6% and 97.8% | signoff coverage, frozen RTL |
-| core_clk skew                            | <= 100 ps            | across both levels 165.9 ps SS, 129.2 ps TT, 113.8 ps FF (r09: 86.9, 96.5, 105.7) | r10, make flat-timing |
+| core_clk skew                            | <= 100 ps            | across both levels 83.8 ps SS, 90.4 ps TT, 99.6 ps FF | r11, make flat-timing |
 | Static IR drop                           | 0.5% part, 2.5% top  | partition 0.30% VDD, 0.33% VSS; top 1.87% VDD, 2.11% VSS | r08 and r09 sign-off |
 | RC correlation                           | 10% for 90% of nets  | partition: R 31.0%, C 65.0%; top: R 31.6%, C 36.7% (fitted R 100% at both) | r08 and r10, make rc-correlation |
-| Setup and hold at sign-off               | no violation         | partition +27.3 ps, +8.7 ps; top: functional mode met at SS, TT and FF; shift-mode hold -50.0 ps (SS) | r08 and r10 sign-off |
+| Setup and hold at sign-off               | no violation         | partition +24.8 ps, +7.6 ps; top +4.2 ps, +0.7 ps, both modes | r11 sign-off |
 
 KEPT, the number of kept entries and lanes per subband-layer, is 12, the
 smallest allowed, and the partition is still 39% above its planned size; the
