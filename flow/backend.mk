@@ -13,8 +13,8 @@ else
 PLACE_FROM := place
 endif
 
-# Detailed routing runs on a fixed 8 threads, so that a route repeats
-# exactly. Only one detailed route may run at a time, so the route and ECO
+# Detailed routing runs on a fixed thread count, 8 unless given (make
+# signoff gives its THREADS), so that a route repeats exactly at that count. Only one detailed route may run at a time, so the route and ECO
 # stages wait on a lock in the build folder.
 ROUTE_THREADS ?= 8
 ROUTE_LOCK    := flock build/.detailed_route.lock
@@ -24,6 +24,10 @@ ROUTE_LOCK    := flock build/.detailed_route.lock
 ECO      ?= 0
 ECO_SPEF ?=
 ROUTED   := $(if $(filter 1,$(ECO)),$(OUT)/5_3_eco.odb,$(OUT)/5_2_route.odb)
+
+# Router markers that the route stage may leave to the ECO stage, which
+# routes their nets again and fails on any left; none without it.
+ROUTE_HANDOFF := $(if $(filter 1,$(ECO)),20,0)
 
 # The top's GDS takes in the routed partition's.
 BLOCK_GDS := $(if $(filter csm_top,$(LEVEL)),$(BUILD)/csm_part/6_final.gds)
@@ -43,7 +47,7 @@ shift-hold: cts
 route: shift-hold
 	@$(STAGE) 5_2_route "$(OUT)/5_2_route.odb $(OUT)/5_2_route.rpt" \
 	  flow/route.tcl flow/checks.tcl flow/endpoints.tcl flow/rc_fit.tcl $(SETTINGS) $(OUT)/5_1_shift.odb $(SDC) $(SETUP) $(BLOCK_LIBS) \
-	  -- $(ROUTE_LOCK) env ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl
+	  -- $(ROUTE_LOCK) env ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_HANDOFF=$(ROUTE_HANDOFF) $(OPENROAD) flow/route.tcl
 
 eco: route
 	@$(STAGE) 5_3_eco "$(OUT)/5_3_eco.odb $(OUT)/5_3_eco.rpt" \
@@ -52,6 +56,7 @@ eco: route
 	  -- $(ROUTE_LOCK) env ECO_SPEF=$(ECO_SPEF) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl
 
 final: $(if $(filter 1,$(ECO)),eco,route)
+	@$(if $(filter 1,$(ECO)),true,flow/route_clean.sh $(OUT)/5_2_route.rpt)
 	@$(STAGE) 6_final "$(OUT)/6_final.odb $(OUT)/6_final.v $(OUT)/6_final.def $(OUT)/6_final.gds $(OUT)/6_final.rpt $(OUT)/6_final.png" \
 	  flow/final.tcl flow/checks.tcl $(SETTINGS) $(ROUTED) $(SDC) $(SETUP) $(BLOCK_LIBS) $(BLOCK) $(BLOCK_GDS) \
 	  -- env INPUT_DB=$(ROUTED) $(OPENROAD) flow/final.tcl

@@ -573,6 +573,79 @@ foreach root $clock_roots {
 }
 
 # ============================================================================
+# Leaf split
+# ============================================================================
+
+# A leaf net whose sinks the builder spread widely reads a clock slew over
+# sign-off's 60 ps at TT once routed (r11: 62.2 ps on a 30-sink leaf 64 um
+# wide, which read 56.4 ps here at SS; the next leaf read 47.3 ps here and
+# 46.4 ps at sign-off). Such a leaf is cut in two along its longer side,
+# and its second half gets a twin of the leaf buffer, fed from the same net.
+set leaf_slew_bound 50
+
+proc leaf_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} continue
+    set worst [tcl::mathfunc::max $worst [get_property $pin slew_max]]
+  }
+  return $worst
+}
+
+proc split_leaf {net} {
+  set driver [driver_of $net]
+  set buffer [$driver getInst]
+  set sinks [lmap iterm [$net getITerms] {expr {$iterm eq $driver ? [continue] : $iterm}}]
+  set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$span_x >= $span_y ? 1 : 2}]
+  set ordered [lsort -command [list apply {{axis a b} {
+    expr {[lindex [$a getAvgXY] $axis] < [lindex [$b getAvgXY] $axis] ? -1 : 1}
+  }} $axis] $sinks]
+  set half [expr {[llength $ordered] / 2}]
+  set first  [lrange $ordered 0 [expr {$half - 1}]]
+  set second [lrange $ordered $half end]
+  set twin [new_buffer [[$buffer getMaster] getName] [$buffer getName]_split [[$buffer findITerm A] getNet]]
+  foreach iterm $second {
+    $iterm connect [output_net $twin]
+  }
+  place_at $twin {*}[centroid $second]
+  place_at $buffer {*}[centroid $first]
+  list [$net getName] [llength $first] [llength $second]
+}
+
+estimate_parasitics -placement
+set split_nets {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} continue
+  set slew [leaf_slew $net]
+  if {$slew > $leaf_slew_bound} {
+    lappend split_nets [list $net $slew]
+  }
+}
+foreach pair $split_nets {
+  lassign $pair net slew
+  lassign [split_leaf $net] name first second
+  puts [format "cts: leaf %s at %.1f ps split into %d and %d sinks" $name $slew $first $second]
+}
+if {$split_nets ne {}} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+set leaf_slew_after 0.0
+foreach net [$block getNets] {
+  if {[string match clknet_leaf_* [$net getName]] || [string match clkbuf_leaf_*_split_net [$net getName]]} {
+    set leaf_slew_after [tcl::mathfunc::max $leaf_slew_after [leaf_slew $net]]
+  }
+}
+puts [format "cts: %d leaves split, worst leaf slew %.1f ps at SS (bound %d)" \
+  [llength $split_nets] $leaf_slew_after $leaf_slew_bound]
+
+# ============================================================================
 # Balance
 # ============================================================================
 
@@ -1297,6 +1370,8 @@ dict for {clock values} $arrivals {
 foreach kind {tree delay dummy hold} {
   puts $report [format "%-30s %10d" "$kind buffers" [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]]
 }
+puts $report [format "%-30s %10d" "leaves split" [llength $split_nets]]
+puts $report [format "%-30s %10.1f ps (bound %d, at the split)" "worst leaf slew at SS" $leaf_slew_after $leaf_slew_bound]
 puts $report [format "%-30s %10d s" "run time" [expr {[clock seconds] - $start}]]
 foreach line $shift_report {
   puts $report $line

@@ -261,6 +261,14 @@ puts $report [format "%-34s %10d s" "detailed route time" [expr {[clock seconds]
 puts $report [format "%-34s %10d s" "run time" [expr {[clock seconds] - $start}]]
 close $report
 
-if {$drc_count > 0} {
-  check_fail "detailed route" [list "$drc_count DRC violations, listed in $out_dir/5_2_route_drc.rpt"]
+# With the ECO stage to follow (ROUTE_HANDOFF, set by make's ECO=1), a few
+# markers pass to it: it routes their nets again and fails on any left. The
+# top's r11 route left one (an M2 wire against a partition's obstruction),
+# which the ECO stage cleared. Without it, or beyond the handoff, the stage
+# fails, and flow/route_clean.sh keeps final views off a marked database.
+set handoff [expr {[info exists ::env(ROUTE_HANDOFF)] ? $::env(ROUTE_HANDOFF) : 0}]
+if {$drc_count > $handoff} {
+  check_fail "detailed route" [list "$drc_count DRC violations, listed in $out_dir/5_2_route_drc.rpt (at most $handoff handed to the ECO stage)"]
+} elseif {$drc_count > 0} {
+  puts "route: $drc_count DRC violations handed to the ECO stage, listed in $out_dir/5_2_route_drc.rpt"
 }

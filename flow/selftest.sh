@@ -142,6 +142,15 @@ shift_hold_libs() {
 expect shift_hold_libs "no clock-gate arc with the scan-enable condition" shift_hold_libs
 
 # ----------------------------------------------------------------------------
+# Router markers
+# ----------------------------------------------------------------------------
+
+# Final views come from the routed database only when its report reads no
+# marker; a report without the line fails too.
+expect route_markers  "3 router markers left" flow/route_clean.sh "$cases/check_route_markers.rpt"
+expect route_unparsed "no 'DRC violations' line" flow/route_clean.sh "$cases/check_route_unparsed.rpt"
+
+# ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 

@@ -6,8 +6,9 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
-# The partition's sign-off runs beside the top's layout on these jobs.
-part_jobs=${PART_JOBS:-6}
+# The partition's sign-off runs beside the top's layout on the cores that
+# the layout leaves free of the machine's 15, and on one at least.
+part_jobs=${PART_JOBS:-$(( threads < 14 ? 15 - threads : 1 ))}
 # RECORD=1 renews runs/signoff.csv with the figures of these runs.
 record=${RECORD:+--record}
 logs=build/signoff_logs
@@ -33,11 +34,11 @@ step() {
 # Layouts. The partition's sign-off needs only its own layout, so it runs
 # while the top is built. A run counts here only with SIGNOFF PASS, so a run
 # left OPEN by the pending list still shows as a failed step.
-step part_final     make final LEVEL=csm_part ECO=1 THREADS=$threads
+step part_final     make final LEVEL=csm_part ECO=1 THREADS=$threads ROUTE_THREADS=$threads
 step part_abstract  make abstract LEVEL=csm_part ECO=1 THREADS=$threads
 step part_signoff   sh -c "signoff run signoff/csm_part.toml -j $part_jobs $record | tee $logs/part_verdict.txt; grep -q '^SIGNOFF PASS' $logs/part_verdict.txt" &
 part_pid=$!
-step top_final      make final LEVEL=csm_top ECO=1 THREADS=$threads
+step top_final      make final LEVEL=csm_top ECO=1 THREADS=$threads ROUTE_THREADS=$threads
 step feed_points    python3 flow/power_sources.py --check build/csm_top/3_pdn.sources signoff/csm_top.toml
 wait $part_pid
 
