@@ -579,9 +579,14 @@ foreach root $clock_roots {
 # A leaf net whose sinks the builder spread widely reads a clock slew over
 # sign-off's 60 ps at TT once routed (r11: 62.2 ps on a 30-sink leaf 64 um
 # wide, which read 56.4 ps here at SS; the next leaf read 47.3 ps here and
-# 46.4 ps at sign-off). Such a leaf is cut in two along its longer side,
-# and its second half gets a twin of the leaf buffer, fed from the same net.
-set leaf_slew_bound 50
+# 46.4 ps at sign-off; in r12 a 9-sink net of u_store read 48.8 ps here
+# and 59.6 ps at sign-off). Such a net is cut in two along its longer side, and
+# its second half gets a twin of its buffer, fed from the same net. Nets
+# that clock no register, such as the clock gates' tap, answer to the
+# general slew limit of 150 ps: r12's gate tap in the partition read
+# 123.4 ps here and 167.7 ps at sign-off, so they are split over 100 ps.
+set leaf_slew_bound 45
+set gate_slew_bound 100
 
 proc leaf_slew {net} {
   set worst 0.0
@@ -592,6 +597,28 @@ proc leaf_slew {net} {
     set worst [tcl::mathfunc::max $worst [get_property $pin slew_max]]
   }
   return $worst
+}
+
+# The slew bound of a buffered clock net of four sinks or more, or "" for
+# any other net: the leaf bound when it clocks a register, else the gates'.
+proc split_bound {net} {
+  if {[$net getSigType] ne "CLOCK"} { return "" }
+  set driver [driver_of $net]
+  if {$driver eq {}} { return "" }
+  set inst [$driver getInst]
+  if {![is_tree_buffer $inst] || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} { return "" }
+  set sinks 0
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    incr sinks
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      incr registers
+    }
+  }
+  if {$sinks < 4} { return "" }
+  expr {$registers ? $::leaf_slew_bound : $::gate_slew_bound}
 }
 
 proc split_leaf {net} {
@@ -609,7 +636,7 @@ proc split_leaf {net} {
   set half [expr {[llength $ordered] / 2}]
   set first  [lrange $ordered 0 [expr {$half - 1}]]
   set second [lrange $ordered $half end]
-  set twin [new_buffer [[$buffer getMaster] getName] [$buffer getName]_split [[$buffer findITerm A] getNet]]
+  set twin [new_buffer [[$buffer getMaster] getName] [$buffer getName]_split[incr ::split_count] [[$buffer findITerm A] getNet]]
   foreach iterm $second {
     $iterm connect [output_net $twin]
   }
@@ -618,32 +645,49 @@ proc split_leaf {net} {
   list [$net getName] [llength $first] [llength $second]
 }
 
-estimate_parasitics -placement
+# A new half that still reads over its bound is split again, up to three
+# rounds in all. A net that kept its slew once split is left: its slew
+# comes from its driver's input, and splitting it again gained nothing in
+# a trial on the top (49.2 ps after each of two more rounds).
+set split_count 0
 set split_nets {}
-foreach net [$block getNets] {
-  if {![string match clknet_leaf_* [$net getName]]} continue
-  set slew [leaf_slew $net]
-  if {$slew > $leaf_slew_bound} {
-    lappend split_nets [list $net $slew]
+set split_done [dict create]
+estimate_parasitics -placement
+for {set round 1} {$round <= 3} {incr round} {
+  set over {}
+  foreach net [$block getNets] {
+    if {[dict exists $split_done [$net getName]]} continue
+    set bound [split_bound $net]
+    if {$bound eq ""} continue
+    set slew [leaf_slew $net]
+    if {$slew > $bound} {
+      lappend over [list $net $slew]
+    }
   }
-}
-foreach pair $split_nets {
-  lassign $pair net slew
-  lassign [split_leaf $net] name first second
-  puts [format "cts: leaf %s at %.1f ps split into %d and %d sinks" $name $slew $first $second]
-}
-if {$split_nets ne {}} {
+  if {$over eq {}} break
+  foreach pair $over {
+    lassign $pair net slew
+    lassign [split_leaf $net] name first second
+    dict set split_done $name 1
+    puts [format "cts: clock net %s at %.1f ps split into %d and %d sinks (round %d)" $name $slew $first $second $round]
+  }
+  lappend split_nets {*}$over
   detailed_placement
   estimate_parasitics -placement
 }
 set leaf_slew_after 0.0
+set gate_slew_after 0.0
 foreach net [$block getNets] {
-  if {[string match clknet_leaf_* [$net getName]] || [string match clkbuf_leaf_*_split_net [$net getName]]} {
+  set bound [split_bound $net]
+  if {$bound eq ""} continue
+  if {$bound == $leaf_slew_bound} {
     set leaf_slew_after [tcl::mathfunc::max $leaf_slew_after [leaf_slew $net]]
+  } else {
+    set gate_slew_after [tcl::mathfunc::max $gate_slew_after [leaf_slew $net]]
   }
 }
-puts [format "cts: %d leaves split, worst leaf slew %.1f ps at SS (bound %d)" \
-  [llength $split_nets] $leaf_slew_after $leaf_slew_bound]
+puts [format "cts: %d clock nets split, worst slew %.1f ps at SS on register nets (bound %d), %.1f ps on others (bound %d)" \
+  [llength $split_nets] $leaf_slew_after $leaf_slew_bound $gate_slew_after $gate_slew_bound]
 
 # ============================================================================
 # Balance
@@ -1370,8 +1414,9 @@ dict for {clock values} $arrivals {
 foreach kind {tree delay dummy hold} {
   puts $report [format "%-30s %10d" "$kind buffers" [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]]
 }
-puts $report [format "%-30s %10d" "leaves split" [llength $split_nets]]
+puts $report [format "%-30s %10d" "clock nets split" [llength $split_nets]]
 puts $report [format "%-30s %10.1f ps (bound %d, at the split)" "worst leaf slew at SS" $leaf_slew_after $leaf_slew_bound]
+puts $report [format "%-30s %10.1f ps (bound %d, at the split)" "worst gate-net slew at SS" $gate_slew_after $gate_slew_bound]
 puts $report [format "%-30s %10d s" "run time" [expr {[clock seconds] - $start}]]
 foreach line $shift_report {
   puts $report $line

@@ -420,9 +420,16 @@ if {$rerouted} {
       if {$inst eq "NULL"} {
         check_fail eco [list "DRT-1231 names $pin, which matches no cell"]
       }
+      # The cell's clock net keeps its wires unless the stuck pin is on
+      # it. Routed again, a leaf moves its registers' arrivals: in r12's
+      # partition, hold repaired to 6 ps before the route read -8.4 ps
+      # after it, from a register on the freed leaf straight into a scan
+      # input, a path with no cell to repair.
+      set stuck_pin [string range $pin [expr {[string last / $pin] + 1}] end]
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getName] ne $stuck_pin} continue
         if {[$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
           incr freed
