@@ -639,7 +639,12 @@ reference.
        The stage first swaps cells between threshold flavours, which moves
        no wire; only the partition is then repaired with new cells and
        routed again, since an incremental detailed route of the top takes
-       about 20 minutes an iteration (run r09).
+       about 20 minutes an iteration (run r09). Nets with router markers
+       left by the route stage are routed again at both levels. When the
+       router stops on a pin without access, the nets of that pin's cell
+       are freed, but not its clock net unless the pin is on it: a clock
+       leaf routed again after hold repair left -8.4 ps of hold in the
+       partition (run r12).
    * - sign-off
      - 0 ps
      - 0 ps

@@ -38,6 +38,9 @@ r10    7fe48f5†    csm_top   sign-off    +5.5       0         -50.0   0       
 r11    d175de0‡    csm_part  sign-off    +24.8      0         +7.6    0         0      41,990    5,664 / 14,475
 r11    a352871     csm_top   glob. route +17.5      0         +6.0    0         n/r    n/r       n/r
 r11    a352871†    csm_top   sign-off    +4.2       0         +0.7    0         0      24,016    3,413 / 78,114
+r12    94e1852     csm_part  sign-off    +15.5      0         -8.4    0         0      42,222    5,682 / 14,475
+r12    94e1852     csm_top   glob. route +18.0      0         +6.0    0         n/r    n/r       n/r
+r12    94e1852     csm_top   sign-off    +9.4       0         -2.4    0         0      24,066    3,419 / 78,114
 =====  ==========  ========  ==========  =========  ========  ======  ========  =====  ========  ========================
 
 n/r: not reached by the run. +: the RTL of that commit with the back-end
@@ -48,7 +51,9 @@ commit, whose RTL differed from it in small ways. † the route stage stopped
 on two router markers; the ECO and final stages were run by their stage
 commands (records r10, r11). ‡ built in a clean clone on commits d175de0
 to a352871 (record r11); its cell count includes scan and tree cells. Hold is the worst of both modes (shift mode at SS);
-functional setup and hold met sign-off at every corner.
+functional setup and hold met sign-off at every corner. Run r12 is one
+``make signoff`` from a clean checkout of 94e1852 (record r12); its hold is
+the worst of both modes at FF.
 
 2 Records
 =========
@@ -63,9 +68,10 @@ functional setup and hold met sign-off at every corner.
 * r08_signoff_part_route_top.rst: the partition signed off, the top through detailed route.
 * r09_signoff_top.rst: the top's first full sign-off, its fixes, and a full sign-off run of the rebuilt top without its ECO stage.
 * r11_clean_build.rst: both levels rebuilt in a clean clone and signed off in full, with --record.
+* r12_make_signoff.rst: make signoff from a clean checkout in one go, both levels to GDS and signed off in full, with --record.
 * r10_top_shift_taps.rst: the top rebuilt with register arrays mapped word by word, shift-mode hold repair, repeated port taps and threshold swaps in its ECO stage.
 
-runs/signoff.csv holds the main figures of both levels' r11 sign-off. It is written by ``signoff run NAME.toml --record``
+runs/signoff.csv holds the main figures of both levels' r12 sign-off. It is written by ``signoff run NAME.toml --record``
 and is not edited by hand. The r09 sign-off row gives the worst hold of
 either mode (shift mode at FF); its functional hold is -5.4 ps. Run r10's
 sign-off was made without --record, so its record check failed on the

@@ -9,30 +9,33 @@ subbands. The block is built on the ASAP7 kit in two levels: a partition
 (csm_part, module csm_partition) hardened once and placed four times, and the
 top (csm_top), closed at core_clk 1,105.92 MHz.
 
-![csm_top routed, run r11](runs/r11_csm_top_final.png)
+![csm_top routed, run r12](runs/r12_csm_top_final.png)
 
 ## Status
 
-The block is **not signed off**. Figures below come from run r11 (record
-`runs/r11_clean_build.rst`), built in a clean clone on commits d175de0 to
-a352871 and signed off in full at both levels with `--record`.
+The block is **not signed off**. Figures below come from run r12 (record
+`runs/r12_make_signoff.rst`): one `RECORD=1 make signoff THREADS=13` from a
+clean checkout of commit 94e1852, which built both levels from synthesis to
+GDS, signed off each in full with `--record` and ran the project's checks,
+with no stage run by hand (4 h 13 min). Later commits change the flow
+(clock-net splits, the ECO stage's rerouting); they have been run only as
+the clock-tree stage, not yet routed or signed off.
 
-* csm_part: `SIGNOFF FAIL`, 25 checks pass; setup +24.8 ps, hold +7.6 ps,
-  IR drop 0.30% / 0.35%, 44.75 mW. It fails only the clock slew limit at TT
-  (62.2 ps against 60 ps on 9 clock pins). Its earlier sign-off, run r08 on
-  commit cc95d90, ended in `SIGNOFF PASS`.
-* csm_top: `SIGNOFF FAIL`, 24 checks pass; setup +4.2 ps and hold +0.7 ps in
-  both modes at SS, TT and FF (shift-mode hold now passes), DRC, LVS,
+* csm_part: `SIGNOFF FAIL`, 23 checks pass; setup +15.5 ps, IR drop 0.35%,
+  44.77 mW. The clock slew limit now passes (59.6 ps against 60 ps). It
+  fails hold on one endpoint (-8.4 ps at FF, -3.4 ps at TT: a clock leaf
+  routed again by the ECO stage) and the slew limit at 10 clock-gate clock
+  pins (worst 167.7 ps against 150 ps).
+* csm_top: `SIGNOFF FAIL`, 24 checks pass; setup +9.4 ps; DRC, LVS,
   routing, equivalence, gate-level simulation, bench, coverage, mutants,
-  rtl, crossings, IR drop and power pass. Open: one mask register's port skew
-  (53.7 ps early at TT, limit 45.2 ps), 18 slews, and the levels check,
-  which follows the partition's verdict.
-* core_clk skew across both levels is within 100 ps at every corner (83.8,
-  90.4, 99.6 ps); flat timing misses functional setup by 5.2 ps and shift
-  hold at FF by 8.5 ps; RC correlation misses its goal at both levels.
-* `make signoff` has not yet run from a clean checkout in one go: in r11
-  the top's route stage stopped on one router marker, and the top's ECO and
-  final stages and the steps after them were run by their stage commands.
+  rtl, crossings, IR drop (1.87% / 2.11%) and power pass. It fails hold by
+  0.04 ps (functional, FF) and 2.4 ps (shift, FF); open: one mask register's
+  port skew at FF (50.4 ps early, limit 45.2 ps), 13 slews, and the levels
+  check, which follows the partition's verdict.
+* Flat timing across both levels misses functional setup by 4.2 ps, hold by
+  8.4 ps (functional) and 17.9 ps (shift) at FF; core_clk skew across both
+  levels is 83.4, 91.0 and 110.8 ps at SS, TT and FF, over the 100 ps limit
+  at FF. RC correlation misses its goal at both levels.
 
 Open items stand in `signoff/pending`. The RTL is frozen (see "RTL freeze"
 below). The placement figures below come from commit `ceffe2a` (run r04)
@@ -43,22 +46,22 @@ The specification's targets against the measured results are listed below.
 | Target                                   | Limit                | Measured                              | Source                  |
 |------------------------------------------|----------------------|---------------------------------------|-------------------------|
 | core_clk 1,105.92 MHz at SS, placed WNS  | >= -45 ps (5%)       | +9.2 ps                               | r04, csm_part           |
-| core_clk 1,105.92 MHz at SS, placed WNS  | >= -45 ps (5%)       | -5.1 ps (TNS -17.6 ps)                | r10, csm_top            |
+| core_clk 1,105.92 MHz at SS, placed WNS  | >= -45 ps (5%)       | -16.0 ps (TNS -581.0 ps)              | r12, csm_top            |
 | Request to first weight, no contention   | <= 23 cycles         | 20 cycles                             | bench, workload         |
 | Weights per 1,000 core cycles            | >= 7,800 of 8,000    | 8,000                                 | bench, workload         |
 | Partition cells, as placed               | about 26,000         | 36,139 at KEPT 12, the smallest KEPT  | r04, csm_part           |
-| Top cells of its own, as placed          | about 12,000         | 20,115                                | r10, csm_top            |
-| Block cells, as placed                   | about 116,000        | 164,671 (4 x 36,139 + 20,115)         | r04 and r10             |
-| Partition utilization                    | 46%                  | 47.46% placed, 52.17% final           | r08, make utilization   |
+| Top cells of its own, as placed          | about 12,000         | 20,223                                | r12, csm_top            |
+| Block cells, as placed                   | about 116,000        | 164,779 (4 x 36,139 + 20,223)         | r12                     |
+| Partition utilization                    | 46%                  | 47.46% placed, 52.21% final           | r12, make utilization   |
 | Outline                                  | about 6:1            | 688.28 x 114.75 um (6.0:1)            | r04, csm_top            |
-| Scan chains, shifted clean               | <= 600 flops         | 535 (partition), 515 (top), both on final netlists | r08 partition, r10 top, make scan-shift |
-| SLVT share                               | <= 25% of cells      | 4.72% (partition), 8.79% (top), final | r08 partition, r10 top |
+| Scan chains, shifted clean               | <= 600 flops         | 535 (partition), 515 (top), both on final netlists | r12, make scan-shift |
+| SLVT share                               | <= 25% of cells      | 4.75% (partition), 8.65% (top), final | r12, make slvt-share |
 | Mutants caught                           | 26 of 30, 14 of 20   | part 30 and 20, top 29 and 18         | signoff mutants         |
 | RTL coverage, lines and branches         | >= 90%               | part 100% and 99.5%, top 99.6% and 97.8% | signoff coverage, frozen RTL |
-| core_clk skew                            | <= 100 ps            | across both levels 83.8 ps SS, 90.4 ps TT, 99.6 ps FF | r11, make flat-timing |
-| Static IR drop                           | 0.5% part, 2.5% top  | partition 0.30% VDD, 0.33% VSS; top 1.87% VDD, 2.11% VSS | r08 and r09 sign-off |
-| RC correlation                           | 10% for 90% of nets  | partition: R 31.0%, C 65.0%; top: R 31.6%, C 36.7% (fitted R 100% at both) | r08 and r10, make rc-correlation |
-| Setup and hold at sign-off               | no violation         | partition +24.8 ps, +7.6 ps; top +4.2 ps, +0.7 ps, both modes | r11 sign-off |
+| core_clk skew                            | <= 100 ps            | across both levels 83.4 ps SS, 91.0 ps TT, 110.8 ps FF | r12, make flat-timing |
+| Static IR drop                           | 0.5% part, 2.5% top  | partition 0.35%; top 1.87% VDD, 2.11% VSS | r12 sign-off |
+| RC correlation                           | 10% for 90% of nets  | partition: R 30.1%, C 65.1%; top: R 27.8%, C 40.4% | r12, make rc-correlation |
+| Setup and hold at sign-off               | no violation         | partition +15.5 ps, -8.4 ps; top +9.4 ps, -2.4 ps, worst of both modes | r12 sign-off |
 
 KEPT, the number of kept entries and lanes per subband-layer, is 12, the
 smallest allowed, and the partition is still 39% above its planned size; the
@@ -83,7 +86,12 @@ Known weaknesses of the verification:
   routed database (run r10); the ECO stage's threshold swaps recovered it.
 * The top's ECO stage repairs by threshold swaps only: an incremental
   detailed route of the top takes about 20 minutes an iteration over the
-  whole die. Hold misses that a swap cannot mend stay open there.
+  whole die, and a trial that repaired the top's slews with new buffers
+  left more slews (28 against 18) and worse hold (-4.2 ps) (record r12).
+  Hold misses that a swap cannot mend stay open there.
+* A router marker left by the route stage is handed to the ECO stage; r12
+  routed with none, so that handover has been exercised only by the flow
+  self-test's report cases and by r11's ECO stage, which cleared one.
 * Flat timing reads the partition with the flow's OpenRCX parasitics, not
   sign-off's.
 * The flow's own RC estimate differs from OpenRCX by more than 10% on a third
@@ -118,7 +126,7 @@ repository; `make tech` builds the technology set-up in `build/tech`.
 | `make place LEVEL=csm_part`     | synthesis, floorplan, power grid and placement of one level     |
 | `make place-all`                | both levels: partition, its abstract views, then the top        |
 | `make cts`, `route`, `final`, `eco` | clock tree, routing, final views and ECO of one level (the back end is still being brought up) |
-| `make signoff`                  | both levels to GDS, sign-off of each and the project's checks (hours, outside CI) |
+| `make signoff`                  | both levels to GDS, sign-off of each and the project's checks (4 h 13 min at THREADS=13 in run r12; outside CI) |
 | `make flat-timing`, `endpoint-check`, `rc-correlation`, `slvt-share`, `utilization` | the project's own checks on final layouts |
 | `make check-floorplan`          | holds the placed level to the floorplan and scan targets        |
 | `make flow-selftest`            | shows that each of the flow's own checks fails on a bad input   |
