@@ -31,3 +31,8 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.040]
+
+# outline fixed at RTL freeze: 149.04 x 100.71 um, sized for 46% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 15010

@@ -86,3 +86,8 @@ max    = 23
 [[goal]]
 figure = "bench_weights_per_kcycle"
 min    = 7800
+
+# outline fixed at RTL freeze: 688.28 x 114.75 um, about 6:1
+[[goal]]
+figure = "die_area_um2"
+max    = 78981
