@@ -95,6 +95,13 @@ set macro_straps {
 set density_margin       0.10
 set tap_distance        25.0
 
+# Electrical repair aims this many percent under the slew limit at
+# placement and at global route. The partition's nets are short, and its
+# only slews at sign-off were on clock nets (r12), so placement keeps the
+# limit itself.
+set place_slew_margin     0
+set route_slew_margin    20
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

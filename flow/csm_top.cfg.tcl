@@ -152,6 +152,14 @@ set bump_origin(VSS)    {50.0 29.0}
 set place_density        0.60
 set tap_distance        25.0
 
+# Electrical repair aims this many percent under the slew limit at
+# placement, where the long nets get their repeaters, and at global route.
+# Aimed 20% under at global route alone, 13 far pins of repeated nets still
+# read up to 187.0 ps at sign-off against 150 (r12), so up to 1.56 times
+# their estimate: 40% under puts that at 140 ps.
+set place_slew_margin    40
+set route_slew_margin    40
+
 # Timing-driven global placement sizes and buffers only virtually here. The
 # buffers it would keep on the long spine and egress nets find no room inside
 # the keep-outs, and the placer then diverges. repair_design buffers those

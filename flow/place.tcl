@@ -233,7 +233,10 @@ if {[info exists repair_free_inputs]} {
 # logic directly and the outside load sees one known driver.
 buffer_ports -inputs -outputs
 
-repair_design
+# Long nets get their repeaters here, aimed place_slew_margin percent under the
+# slew limit (the level's settings), since extraction reads the far pins of
+# long repeated nets slower than this estimate.
+repair_design -slew_margin $::place_slew_margin
 
 if {[info exists repair_free_inputs]} {
   dict for {port value} $repair_free_inputs {

@@ -60,10 +60,12 @@ set block [ord::get_db_block]
 
 # Setup and hold margins of this stage, in ps. The partition keeps 12 ps of
 # hold: the plan's 6 ps at sign-off, and about 6 ps that hold inside a block
-# reads worse in flat timing than alone. The top keeps 6 for its own
-# registers' paths to the partitions.
+# reads worse in flat timing than alone. The top keeps 12 as well: its
+# register paths read 6.4 ps worse at sign-off than here (r12:
+# u_select.result_data[1][20]/D, +6.3 ps here, -0.04 ps at sign-off; r08
+# 5.8 ps at an input port), so the former 6 ps left nothing.
 set setup_margin 18
-set hold_margin  [expr {$level eq "csm_part" ? 12 : 6}]
+set hold_margin  12
 
 # Detailed routing starts only from a global route without overflow and
 # with setup and hold at least this close to met, in ps.
@@ -115,8 +117,11 @@ set first_hold [expr {[sta::worst_slack_scene ff min] * 1e12}]
 
 # Extraction reads slower edges than global routes: at the top, repeaters of
 # long nets that met the 150 ps limit here saw up to 191 ps at sign-off
-# (r09). Repair aims 20% under the limit, as the ECO stage does.
-repair_design -slew_margin 20
+# (r09), and with repair aimed 20% under the limit still 187.0 ps (r12:
+# 13 pins, so those nets read up to 1.56 times their estimate). Repair aims
+# route_slew_margin percent under the limit (the level's settings), as placement
+# does, where the repeaters are planned.
+repair_design -slew_margin $::route_slew_margin
 
 global_route -start_incremental
 detailed_placement

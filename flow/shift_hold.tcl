@@ -99,9 +99,12 @@ set block [ord::get_db_block]
 # routed layout, and the chain stayed as it was. The ingress inputs into the
 # csi registers thus read 42 ps worse at sign-off than here (r10: -7.9 ps
 # here once the gated registers were timed, -50.3 ps at sign-off).
+#
+# With 30 ps of cross margin, input wgt3_credit into u_part3 still read
+# -2.4 ps at sign-off at FF (r12, 2 endpoints), so the cross margin is 40.
 if {$level eq "csm_top"} {
   set base_margin  10
-  set cross_margin 30
+  set cross_margin 40
   set port_margin  60
 } else {
   set base_margin  0
