@@ -605,7 +605,7 @@ reference.
        paths into the partitions.
    * - shift-mode hold, after the clock tree
      - not checked (the scan clock's 10 ns period)
-     - csm_top: 10 ps; 30 ps on paths into ports or partitions, or
+     - csm_top: 10 ps; 40 ps on paths into ports or partitions, or
        between the trees of different clock multiplexers; 60 ps on paths
        from input ports. csm_part: 0 ps
      - The earlier stages time the functional mode only. In shift mode the
@@ -613,7 +613,9 @@ reference.
        the register nearest the mean over all registers, so paths across
        the trees see their skew. Such paths read 15 to 17 ps worse on the
        routed top than after the tree, and sign-off about 15 ps worse again
-       (run r09); paths within one tree drift little and keep 10 ps. The
+       (run r09), and with 30 ps an input into a partition still missed by
+       2.4 ps (run r12), so such paths keep 40 ps. Paths within one tree
+       drift little and keep 10 ps. The
        ingress inputs read 42 ps worse at sign-off than at this stage
        (run r10), since the register nearest the mean then lay on an
        earlier branch of the core tree, so inputs keep 60 ps. The stage
@@ -623,11 +625,17 @@ reference.
        buffers may touch are repaired again at global route.
    * - global route
      - 2% (18 ps)
-     - 12 ps in csm_part, 6 ps in csm_top
+     - 12 ps
      - An endpoint that meets its margin after global route must not fail
        at sign-off. The layer RC is held within 10% of extraction, and wire
        is at most about 20% of a long path's delay, so the error is at most
-       about 2% of the period.
+       about 2% of the period. Hold at the top read 6.4 ps worse at
+       sign-off than here (run r12), so 6 ps left nothing, and both levels
+       keep 12 ps. Electrical repair aims 20% under the slew limit in
+       csm_part and 40% in csm_top, whose repeated long nets read up to
+       1.56 times their estimated slew at sign-off (run r12); the top's
+       placement aims 40% under as well, since its repeaters are planned
+       there.
    * - detailed route (ECO stage)
      - 5 ps
      - 6 ps in csm_part, 8 ps in csm_top

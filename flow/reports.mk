@@ -2,7 +2,7 @@
 # reports.mk : flat timing, clock skew and endpoint check targets
 # ============================================================================
 
-.PHONY: flat-timing endpoint-check reports-selftest endpoint-selftest flat-selftest reports-force
+.PHONY: flat-timing stage-timing endpoint-check reports-selftest endpoint-selftest flat-selftest reports-force
 
 REPORTS ?= $(BUILD)/reports
 FLAT    := $(REPORTS)/flat
@@ -105,6 +105,48 @@ flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session).status)
 	  fi; \
 	done; \
 	test $$failed = 0 || { echo "flat-timing: failed, reports in $(REPORTS)"; exit 1; }
+
+# ============================================================================
+# Skew and flat timing before routing
+# ============================================================================
+
+# A stage's database with the estimate that the stage timed with, in one sta
+# session a corner. At the top, each partition copy is the routed one, timed
+# through its netlist and OpenRCX parasitics. The sessions run one after the
+# other, each on one thread.
+STAGE_DB     ?= $(OUT)/5_1_cts.odb
+STAGE_NAME   ?= $(basename $(notdir $(STAGE_DB)))
+STAGE_FLAT   ?= $(REPORTS)/stage_$(LEVEL)_$(STAGE_NAME)
+STAGE_MODULE := $(if $(filter csm_top,$(LEVEL)),csm_top,csm_partition)
+STAGE_BLOCK   = $(if $(filter csm_top,$(LEVEL)),BLOCK=csm_partition BLOCK_NETLIST=$(BUILD)/csm_part/6_final.v \
+                  BLOCK_SPEF=$(BUILD)/csm_part/6_final.$(1).spef)
+
+stage-timing: tech
+	@mkdir -p $(STAGE_FLAT)
+	@env LEVEL=$(LEVEL) OUT_DIR=$(STAGE_FLAT) TECH_DIR=$(TECH) BUILD_DIR=$(BUILD) THREADS=1 \
+	  STAGE_NAME=$(STAGE_NAME) INPUT_DB=$(STAGE_DB) \
+	  openroad -no_init -exit flow/stage_views.tcl > $(STAGE_FLAT)/views.log 2>&1 \
+	  || { tail -n 20 $(STAGE_FLAT)/views.log >&2; exit 1; }
+	@status=0; \
+	for corner in $(SKEW_CORNERS); do \
+	  rm -f $(STAGE_FLAT)/skew_$$corner.row; \
+	  env MODE=func CORNER=$$corner SKEW=1 TOP=$(STAGE_MODULE) TECH_DIR=$(TECH) OUT_DIR=$(STAGE_FLAT) \
+	    TOP_NETLIST=$(STAGE_FLAT)/$(STAGE_NAME).v TOP_SPEF=$(STAGE_FLAT)/$(STAGE_NAME).$$corner.spef \
+	    $(call STAGE_BLOCK,$$corner) SDC=constraints/$(LEVEL).func.sdc \
+	    sta -no_init -no_splash -exit flow/flat_timing.tcl > $(STAGE_FLAT)/flat_$$corner.log 2>&1 || status=1; \
+	done; \
+	{ \
+	  echo "core_clk skew of $(LEVEL) at $(STAGE_NAME), func mode, estimated parasitics"; \
+	  echo; \
+	  printf '%-6s %7s %13s %11s %9s %10s\n' corner sinks "earliest (ps)" "latest (ps)" "skew (ps)" "limit (ps)"; \
+	  for corner in $(SKEW_CORNERS); do \
+	    if [ -f $(STAGE_FLAT)/skew_$$corner.row ]; then printf '%-6s %7s %13s %11s %9s %10s\n' $$(cat $(STAGE_FLAT)/skew_$$corner.row); \
+	    else echo "$$corner: no skew, see $(STAGE_FLAT)/flat_$$corner.log"; status=1; fi; \
+	  done; \
+	} > $(STAGE_FLAT)/skew.rpt; \
+	cat $(STAGE_FLAT)/skew.rpt; \
+	for corner in $(SKEW_CORNERS); do grep -h '^\[ERROR\]' $(STAGE_FLAT)/flat_$$corner.log; done; \
+	exit $$status
 
 # ============================================================================
 # Endpoint check
