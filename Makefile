@@ -31,7 +31,7 @@ OPENROAD := env LEVEL=$(LEVEL) OUT_DIR=$(OUT) TECH_DIR=$(TECH) BUILD_DIR=$(BUILD
 RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(LEVEL).json"))["files"]))')
 SETTINGS := flow/$(LEVEL).cfg.tcl $(if $(filter csm_top,$(LEVEL)),flow/csm_part.cfg.tcl)
 SDC      := constraints/$(LEVEL).func.sdc /opt/signoff/sdc.tcl
-SETUP    := $(TECH)/setup.tcl $(TECH)/tracks.tcl $(TECH)/rc.tcl
+SETUP    := $(TECH)/setup.tcl $(TECH)/tracks.tcl $(TECH)/rc.tcl flow/rc_fit_$(LEVEL).tcl
 
 # The top reads the partition's abstract, which `make abstract` writes.
 BLOCK    := $(if $(filter csm_top,$(LEVEL)),$(BUILD)/csm_part/csm_partition.lef)
@@ -133,6 +133,10 @@ flow-selftest:
 -include flow/backend.mk
 -include flow/reports.mk
 -include flow/figures.mk
+-include flow/views.mk
+-include flow/margins.mk
+-include flow/holdbuf.mk
+-include tests/testmode/testmode.mk
 
 # ============================================================================
 # Verification and landing checks

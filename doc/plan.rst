@@ -249,6 +249,15 @@ csm_top   46 and 47   scan_in[47:46],   csi       top logic, at most 1,200
 
 A load of 600 flops at 100 MHz takes 6 us.
 
+The chains are stitched by location after global placement. Once the clock
+tree is built, each chain keeps its flops but is reordered so that it visits
+every clock leaf once, in the order in which its walk first reached the leaf.
+A hop between two leaves carries their skew and needs hold repair, while a
+hop within one leaf almost never does. In the partition's tree of run r13,
+3,471 of its 4,005 hold buffers served the 3,034 scan hops between leaves,
+and 5 served the 2,297 hops within a leaf. Grouped by leaf, the partition has
+661 such hops instead of 3,031 and takes 1,203 hold buffers at the tree.
+
 5.2 Clock gating
 ----------------
 
@@ -602,7 +611,18 @@ reference.
        arrival and port slews (an estimate that the flat timing check must
        confirm). The partition is repaired to 12 ps, because repair to 6 ps
        left only 0.4 ps at sign-off (run r06). The top keeps 6 ps for its
-       paths into the partitions.
+       paths into the partitions. The partition's hold drift from this stage
+       to sign-off was measured by class in run r13 (5th percentile, worst):
+       scan hops within a leaf -0.3 and -12.3 ps, scan hops between leaves
+       -5.7 and -21.6 ps, register paths between leaves -4.8 and -18.8 ps,
+       ports -5.1 and -14.4 ps (-8.4 and -18.4 ps in shift mode), SRAM pins
+       -9.0 and -14.5 ps. The 6 ps wanted at sign-off plus the 5th
+       percentile gives about 8 ps within a leaf, 11 to 12 ps between
+       leaves and at ports, and 14 to 15 ps at shift-mode ports and SRAM
+       pins. The repair takes one margin for every endpoint, so 12 ps is
+       kept; the tail beyond it is left to the repair at global route, which
+       added 242 buffers in r13, and sign-off read no hold miss in the
+       partition.
    * - shift-mode hold, after the clock tree
      - not checked (the scan clock's 10 ns period)
      - csm_top: 10 ps; 40 ps on paths into ports or partitions, or

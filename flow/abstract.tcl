@@ -18,6 +18,7 @@ foreach file $::lib_files($corner) {
 
 read_db $::env(INPUT_DB)
 source $::rc_file
+source flow/rc_fit_$level.tcl
 
 # A routed database comes with its extracted parasitics and a built tree,
 # whose insertion delay the views must carry.

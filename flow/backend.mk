@@ -34,7 +34,7 @@ BLOCK_GDS := $(if $(filter csm_top,$(LEVEL)),$(BUILD)/csm_part/6_final.gds)
 
 cts: $(PLACE_FROM)
 	@$(STAGE) 5_1_cts "$(OUT)/5_1_cts.odb $(OUT)/5_1_cts.sdc $(OUT)/5_1_cts.rpt" \
-	  flow/cts.tcl flow/checks.tcl $(SETTINGS) $(PLACE_ODB) $(SDC) $(SETUP) $(BLOCK_LIBS) \
+	  flow/cts.tcl flow/scan.tcl flow/checks.tcl $(SETTINGS) $(PLACE_ODB) $(SDC) $(SETUP) $(BLOCK_LIBS) \
 	  -- env INPUT_DB=$(PLACE_ODB) $(OPENROAD) flow/cts.tcl
 
 # Hold in scan shift mode, which the other stages do not time.
@@ -46,7 +46,7 @@ shift-hold: cts
 
 route: shift-hold
 	@$(STAGE) 5_2_route "$(OUT)/5_2_route.odb $(OUT)/5_2_route.rpt" \
-	  flow/route.tcl flow/checks.tcl flow/endpoints.tcl flow/rc_fit.tcl $(SETTINGS) $(OUT)/5_1_shift.odb $(SDC) $(SETUP) $(BLOCK_LIBS) \
+	  flow/route.tcl flow/checks.tcl flow/endpoints.tcl $(SETTINGS) $(OUT)/5_1_shift.odb $(SDC) $(SETUP) $(BLOCK_LIBS) \
 	  -- $(ROUTE_LOCK) env ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_HANDOFF=$(ROUTE_HANDOFF) $(OPENROAD) flow/route.tcl
 
 eco: route

@@ -30,6 +30,7 @@ foreach corner {SS FF} {
 read_db $::env(INPUT_DB)
 read_sdc_checked constraints/$level.func.sdc
 source $::rc_file
+source flow/rc_fit_$level.tcl
 
 set_routing_layers \
   -signal [join $::route_layers($level) -] \
@@ -1321,6 +1322,14 @@ estimate_parasitics -placement
 set means [group_means $groups]
 
 # ============================================================================
+# Scan chains by clock leaf
+# ============================================================================
+
+source flow/scan.tcl
+lassign [group_chains_by_leaf $scan_groups $sync_pattern] hops_before hops_after chains_moved scan_buffers_removed
+puts "cts: scan hops between clock leaves $hops_before before, $hops_after after, $chains_moved chains reordered, $scan_buffers_removed nets left without loads"
+
+# ============================================================================
 # Constraints on the built tree
 # ============================================================================
 
@@ -1415,6 +1424,8 @@ foreach kind {tree delay dummy hold} {
   puts $report [format "%-30s %10d" "$kind buffers" [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]]
 }
 puts $report [format "%-30s %10d" "clock nets split" [llength $split_nets]]
+puts $report [format "%-30s %10d" "scan hops between leaves" $hops_after]
+puts $report [format "%-30s %10d" "  before grouping" $hops_before]
 puts $report [format "%-30s %10.1f ps (bound %d, at the split)" "worst leaf slew at SS" $leaf_slew_after $leaf_slew_bound]
 puts $report [format "%-30s %10.1f ps (bound %d, at the split)" "worst gate-net slew at SS" $gate_slew_after $gate_slew_bound]
 puts $report [format "%-30s %10d s" "run time" [expr {[clock seconds] - $start}]]

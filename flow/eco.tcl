@@ -30,6 +30,7 @@ foreach corner {SS FF} {
 
 read_db $out_dir/5_2_route.odb
 source $::rc_file
+source flow/rc_fit_$level.tcl
 
 set ::clock_tree_built 1
 read_sdc_checked constraints/$level.func.sdc

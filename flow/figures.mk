@@ -18,19 +18,29 @@ RC_SPEF ?= $(OUT)/6_final.TT.spef
 
 rc-correlation: tech
 	@mkdir -p $(REPORTS)
-	@$(FIGURES) DB=$(RC_DB) SPEF=$(RC_SPEF) RC_FILE=$(TECH)/rc.tcl FIT=flow/rc_fit.tcl \
+	@$(FIGURES) DB=$(RC_DB) SPEF=$(RC_SPEF) RC_FILE="$(TECH)/rc.tcl flow/rc_fit_$(LEVEL).tcl" FIT=$(RC_REFIT) \
 	  REPORT=$(REPORTS)/$(LEVEL).rc.rpt TABLE=$(REPORTS)/$(LEVEL).rc.csv \
 	  $(FIGURE) flow/rc_correlation.tcl > $(REPORTS)/$(LEVEL).rc.log 2>&1 \
 	  || { tail -n 20 $(REPORTS)/$(LEVEL).rc.log >&2; exit 1; }
 	@sed -n '/^values/,/^$$/p' $(REPORTS)/$(LEVEL).rc.rpt
 
-# Refits flow/rc_fit.tcl from the tables that rc-correlation wrote for
-# each level.
-RC_TABLES ?= $(wildcard $(REPORTS)/csm_part.rc.csv $(REPORTS)/csm_top.rc.csv)
+# RC_REFIT names a candidate set of values, reported beside the level's own
+# and not judged.
+RC_REFIT ?=
+
+# Refits flow/rc_fit_LEVEL.tcl from the table that rc-correlation wrote for
+# the level. RC_RUN names the run in the file's header.
+RC_TABLE ?= $(REPORTS)/$(LEVEL).rc.csv
+RC_RUN   ?=
+
+# The top's global placement diverged (GPL-0305) in a trial on r13's
+# netlist with a signal value fitted to r12's extraction, as it has after
+# other small changes, so the top keeps the set-up's placement values.
+RC_PLACEMENT ?= $(if $(filter csm_top,$(LEVEL)),setup,fitted)
 
 rc-fit: tech
-	@test -n "$(RC_TABLES)" || { echo "rc-fit: no tables, run make rc-correlation first" >&2; exit 1; }
-	python3 flow/fit_rc.py --rc $(TECH)/rc.tcl --out flow/rc_fit.tcl $(RC_TABLES)
+	@test -f $(RC_TABLE) || { echo "rc-fit: no table $(RC_TABLE), run make rc-correlation first" >&2; exit 1; }
+	python3 flow/fit_rc.py --rc $(TECH)/rc.tcl --level $(LEVEL) --run "$(RC_RUN)" --placement $(RC_PLACEMENT) --out flow/rc_fit_$(LEVEL).tcl $(RC_TABLE)
 
 SLVT_DB ?= $(OUT)/6_final.odb
 

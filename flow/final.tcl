@@ -30,6 +30,7 @@ foreach corner {SS FF} {
 
 read_db $::env(INPUT_DB)
 source $::rc_file
+source flow/rc_fit_$level.tcl
 
 # Timing is reported with the functional constraints as written, scan_en
 # held low, as sign-off reads them.

@@ -74,101 +74,138 @@ def least_squares(samples):
     return solve(normal, right)
 
 
+def median(values):
+    ordered = sorted(values)
+    middle = len(ordered) // 2
+    return ordered[middle] if len(ordered) % 2 else 0.5 * (ordered[middle - 1] + ordered[middle])
+
+
+# Each fitted layer's value is scaled until the nets that run mostly on it
+# have a median error of zero, with vias and the other layers as they stand.
+# Least squares of relative error alone sits low (r12: C 3% under the
+# extraction at the median), and the goal counts nets within 10%.
+def centre(rows, values, fitted, column, known):
+    values = dict(values)
+    for _ in range(20):
+        for layer in fitted:
+            group = [row for row in rows if row["main"] == layer and float(row[column]) > 0]
+            if len(group) < MIN_NETS:
+                continue
+            ratios = []
+            for row in group:
+                estimate = known(row) + sum(float(row[f"L_{name}"]) * values[name] for name in fitted)
+                if estimate > 0:
+                    ratios.append(float(row[column]) / estimate)
+            values[layer] *= median(ratios)
+    return values
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Fit layer RC to OpenRCX net totals.")
-    parser.add_argument("--rc", required=True, help="current RC file (vias and unfitted layers)")
+    parser = argparse.ArgumentParser(description="Fit layer RC of one level to OpenRCX net totals.")
+    parser.add_argument("--rc", required=True, help="platform RC file (vias and unfitted layers)")
+    parser.add_argument("--level", required=True, help="level whose table is given")
     parser.add_argument("--out", required=True, help="Tcl file to write")
-    parser.add_argument("tables", nargs="+", help="net tables written by flow/rc_correlation.tcl")
+    parser.add_argument("--run", default="", help="name of the run that the table comes from")
+    parser.add_argument("--placement", choices=["fitted", "setup"], default="fitted",
+                        help="signal wire values for placement: fitted, or the set-up's")
+    parser.add_argument("table", help="net table written by flow/rc_correlation.tcl")
     args = parser.parse_args()
 
     current = read_rc(args.rc)
-    rows = []
-    for path in args.tables:
-        rows += [dict(row, table=path) for row in read_table(path)]
-    rows = [row for row in rows if float(row["length_um"]) > MIN_LENGTH]
+    rows = [row for row in read_table(args.table) if float(row["length_um"]) > MIN_LENGTH]
+    if not rows:
+        sys.exit(f"fit_rc: {args.table} holds no net over {MIN_LENGTH:.0f} um")
 
     wire_columns = [name[2:] for name in rows[0] if name.startswith("L_")]
     via_columns = [name[2:] for name in rows[0] if name.startswith("N_")]
+    for row in rows:
+        row["main"] = max(wire_columns, key=lambda layer: float(row[f"L_{layer}"]))
 
-    # Layers with enough nets to fit
-    signal = [row for row in rows if row["kind"] == "signal"]
-    clock = [row for row in rows if row["kind"] == "clock"]
+    # Layers with enough nets to fit, signal and clock nets alike, since
+    # global routing gives both the same layer values
     fitted = []
     for layer in FIT_LAYERS:
-        count = sum(1 for row in signal
-                    if float(row[f"L_{layer}"]) >= MIN_SHARE * float(row["length_um"]))
+        count = sum(1 for row in rows if float(row[f"L_{layer}"]) >= MIN_SHARE * float(row["length_um"]))
         if count >= MIN_NETS:
             fitted.append(layer)
     if not fitted:
         sys.exit("fit_rc: no layer has enough nets to fit")
     fixed = [layer for layer in wire_columns if layer not in fitted]
 
-    # Per-layer fit on signal nets. Vias and unfitted layers keep their
-    # current values and are taken off the extracted figures first.
+    # Vias and unfitted layers keep their platform values.
+    def r_known(row):
+        value = sum(float(row[f"N_{via}"]) * current[via][0] * 1e3 for via in via_columns if via in current)
+        return value + sum(float(row[f"L_{layer}"]) * current[layer][0] * 1e3 for layer in fixed if layer in current)
+
+    def c_known(row):
+        return sum(float(row[f"L_{layer}"]) * current[layer][1] for layer in fixed if layer in current)
+
     r_samples = []
     c_samples = []
-    for row in signal:
+    for row in rows:
         lengths = [float(row[f"L_{layer}"]) for layer in fitted]
-        r_known = sum(float(row[f"N_{via}"]) * current[via][0] * 1e3 for via in via_columns if via in current)
-        r_known += sum(float(row[f"L_{layer}"]) * current[layer][0] * 1e3 for layer in fixed if layer in current)
-        c_known = sum(float(row[f"L_{layer}"]) * current[layer][1] for layer in fixed if layer in current)
         r_rcx = float(row["r_rcx_ohm"])
         c_rcx = float(row["c_rcx_ff"])
         if r_rcx > 0:
-            r_samples.append((lengths, r_rcx - r_known, r_rcx))
+            r_samples.append((lengths, r_rcx - r_known(row), r_rcx))
         if c_rcx > 0:
-            c_samples.append((lengths, c_rcx - c_known, c_rcx))
-    r_fit = least_squares(r_samples)
-    c_fit = least_squares(c_samples)
+            c_samples.append((lengths, c_rcx - c_known(row), c_rcx))
+    r_start = dict(zip(fitted, least_squares(r_samples)))
+    c_start = dict(zip(fitted, least_squares(c_samples)))
+    # Clock nets take double spacing, so their capacitance is centred out of
+    # the layer values: at the top, M5 carries mostly clock trunks, and
+    # centred on all nets it read half the signal nets' value (r13).
+    signal_rows = [row for row in rows if row["kind"] == "signal"]
+    r_fit = centre(rows, r_start, fitted, "r_rcx_ohm", r_known)
+    c_fit = centre(signal_rows, c_start, fitted, "c_rcx_ff", c_known)
+    for layer in fitted:
+        if r_fit[layer] <= 0 or c_fit[layer] <= 0:
+            sys.exit(f"fit_rc: {layer} fits to R {r_fit[layer]:.4g} ohm/um, C {c_fit[layer]:.4g} fF/um")
 
-    # One value for all wires of a kind, vias lumped in, as placement uses
-    def wire_fit(group):
-        r = least_squares([([float(row["length_um"])], float(row["r_rcx_ohm"]), float(row["r_rcx_ohm"]))
-                           for row in group if float(row["r_rcx_ohm"]) > 0])[0]
-        c = least_squares([([float(row["length_um"])], float(row["c_rcx_ff"]), float(row["c_rcx_ff"]))
-                           for row in group if float(row["c_rcx_ff"]) > 0])[0]
-        return r, c
-
-    signal_wire = wire_fit(signal)
-    clock_wire = wire_fit(clock) if len(clock) >= MIN_NETS else None
-
-    for layer, r, c in zip(fitted, r_fit, c_fit):
-        if r <= 0 or c <= 0:
-            sys.exit(f"fit_rc: {layer} fits to R {r:.4g} ohm/um, C {c:.4g} fF/um")
+    # One value for signal wires, vias lumped in, as placement uses: the
+    # totals over every net, so that the summed estimate equals the
+    # extraction. Clock nets keep the set-up's value, whose insertion delay
+    # the routed tree met within 8 ps at SS (r13 partition: 242.4 ps mean at
+    # the tree, 234.9 ps routed); their summed resistance counts a via stack
+    # at every sink, which a sink's delay does not see.
+    signal = [row for row in rows if row["kind"] == "signal"]
+    clock = [row for row in rows if row["kind"] == "clock"]
+    length = sum(float(row["length_um"]) for row in signal)
+    signal_wire = (sum(float(row["r_rcx_ohm"]) for row in signal) / length,
+                   sum(float(row["c_rcx_ff"]) for row in signal) / length)
 
     # Output
+    name = f"rc_fit_{args.level}.tcl"
     lines = [
         "# " + "=" * 76,
-        "# rc_fit.tcl : generated by flow/fit_rc.py from OpenRCX extraction",
+        f"# {name} : generated by flow/fit_rc.py from OpenRCX extraction",
         "# " + "=" * 76,
         "",
-        "# Data, the databases and SPEF named in the reports beside the tables:",
+        f"# Data of {args.level}{' from run ' + args.run if args.run else ''}: {args.table}",
     ]
-    for path in args.tables:
-        lines.append(f"#   {path}")
-        report = re.sub(r"\.csv$", ".rpt", path)
-        try:
-            with open(report) as channel:
-                for line in channel:
-                    if line.startswith(("database", "extraction")):
-                        lines.append(f"#     {line.strip()}")
-        except OSError:
-            pass
+    report = re.sub(r"\.csv$", ".rpt", args.table)
+    try:
+        with open(report) as channel:
+            for line in channel:
+                if line.startswith(("database", "extraction")):
+                    lines.append(f"#   {line.strip()}")
+    except OSError:
+        pass
     lines += [
-        f"# {len(signal)} signal and {len(clock)} clock nets over {MIN_LENGTH:.0f} um, least squares of",
-        "# relative error. Values in kohm/um and fF/um. The lines are read after the",
+        f"# {len(signal)} signal and {len(clock)} clock nets over {MIN_LENGTH:.0f} um. Each layer is",
+        "# centred on the extraction (median error zero over the nets that run mostly",
+        "# on it, signal nets only for C). Values in kohm/um and fF/um, read after the",
         "# platform's, so vias and M1 keep the platform's values.",
         "",
     ]
     kept = [layer for layer in FIT_LAYERS if layer not in fitted]
     if kept:
         verb = "keeps" if len(kept) == 1 else "keep"
-        lines.append(f"# {', '.join(kept)} {verb} the current values, since fewer than {MIN_NETS} nets")
+        lines.append(f"# {', '.join(kept)} {verb} the platform's values, since fewer than {MIN_NETS} nets")
         lines.append("# run a quarter of their length there.")
     for layer in FIT_LAYERS:
         if layer in fitted:
-            index = fitted.index(layer)
-            r, c = r_fit[index] / 1e3, c_fit[index]
+            r, c = r_fit[layer] / 1e3, c_fit[layer]
         elif layer in current:
             r, c = current[layer]
         else:
@@ -176,12 +213,14 @@ def main():
         lines.append(f"set_layer_rc -layer {layer} -resistance {r:.5E} -capacitance {c:.5E}")
     lines.append("")
     lines.append("# Placement estimates, vias lumped into the wire")
-    lines.append(f"set_wire_rc -signal -resistance {signal_wire[0] / 1e3:.5E} -capacitance {signal_wire[1]:.5E}")
-    if clock_wire:
-        lines.append(f"set_wire_rc -clock  -resistance {clock_wire[0] / 1e3:.5E} -capacitance {clock_wire[1]:.5E}")
+    if args.placement == "fitted":
+        lines.append(f"set_wire_rc -signal -resistance {signal_wire[0] / 1e3:.5E} -capacitance {signal_wire[1]:.5E}")
     else:
-        r, c = current["clock"]
-        lines.append(f"set_wire_rc -clock  -resistance {r:.5E} -capacitance {c:.5E}")
+        r, c = current["signal"]
+        lines.append(f"# The set-up's signal value, fitted {signal_wire[0] / 1e3:.5E} and {signal_wire[1]:.5E}")
+        lines.append(f"set_wire_rc -signal -resistance {r:.5E} -capacitance {c:.5E}")
+    r, c = current["clock"]
+    lines.append(f"set_wire_rc -clock  -resistance {r:.5E} -capacitance {c:.5E}")
 
     with open(args.out, "w") as channel:
         channel.write("\n".join(lines) + "\n")

@@ -17,6 +17,9 @@ set lines   {}
 
 # Setup is judged at SS and hold at FF. TT serves the skew alone.
 set check [dict get {SS setup FF hold TT none} $corner]
+if {[info exists ::env(SKEW_ONLY)] && $::env(SKEW_ONLY)} {
+  set check none
+}
 set side  [dict get {setup max hold min none none} $check]
 
 set skew_clock core_clk

@@ -30,6 +30,11 @@ read_db $out_dir/3_pdn.odb
 read_sdc_checked constraints/$level.func.sdc
 source $::rc_file
 
+# Every stage estimates with the level's values fitted to OpenRCX. With the
+# platform's, the top's M6 spine nets carried 25% less capacitance than
+# extracted (median, run r09), and R was within 10% for 30% of the nets.
+source flow/rc_fit_$level.tcl
+
 # scan_en is freed here, so that repair buffers its 6,000 loads and hold
 # repair sees the shift paths. Sign-off's modes hold it by case analysis.
 unset_case_analysis [get_ports scan_en]

@@ -18,8 +18,8 @@ source flow/$level.cfg.tcl
 
 set db_file      [setting DB      $build_dir/$level/6_final.odb]
 set spef_file    [setting SPEF    $build_dir/$level/6_final.TT.spef]
-set current_file [setting RC_FILE $tech_dir/rc.tcl]
-set fit_file     [setting FIT     flow/rc_fit.tcl]
+set current_files [setting RC_FILE [list $tech_dir/rc.tcl flow/rc_fit_$level.tcl]]
+set fit_file     [setting FIT     ""]
 set report_file  [setting REPORT  $build_dir/reports/$level.rc.rpt]
 set table_file   [setting TABLE   $build_dir/reports/$level.rc.csv]
 
@@ -36,7 +36,7 @@ proc fail {lines} {
   error "rc_correlation: [llength $lines] fault(s), listed above"
 }
 
-foreach file [list $db_file $spef_file $current_file] {
+foreach file [concat [list $db_file $spef_file] $current_files] {
   if {![file exists $file]} {
     fail [list "no file $file"]
   }
@@ -65,8 +65,15 @@ proc read_rc {path} {
   return $values
 }
 
-set current [read_rc $current_file]
-set have_fit [file exists $fit_file]
+# The set-up's values, then the level's fit, as every stage reads them
+set current [dict create]
+foreach file $current_files {
+  set current [dict merge $current [read_rc $file]]
+}
+set have_fit [expr {$fit_file ne ""}]
+if {$have_fit && ![file exists $fit_file]} {
+  fail [list "no file $fit_file"]
+}
 if {$have_fit} {
   set fitted [dict merge $current [read_rc $fit_file]]
 }
@@ -117,8 +124,34 @@ foreach layer [$tech getLayers] {
   }
 }
 
+# Macros and hardened blocks carry no signal metal below their own pins, so
+# a net over them sees less coupling than one over standard cells.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# Share of a box's area that lies over macros
+proc over_macros {x0 y0 x1 y1} {
+  set area [expr {max(1.0, double($x1 - $x0) * ($y1 - $y0))}]
+  set covered 0.0
+  foreach box $::macro_boxes {
+    lassign $box mx0 my0 mx1 my1
+    set dx [expr {min($x1, $mx1) - max($x0, $mx0)}]
+    set dy [expr {min($y1, $my1) - max($y0, $my0)}]
+    if {$dx > 0 && $dy > 0} {
+      set covered [expr {$covered + double($dx) * $dy}]
+    }
+  }
+  expr {min(1.0, $covered / $area)}
+}
+
 # Escapes differ between the database and SPEF, so names are compared bare.
 set nets [dict create]
+set boxes [dict create]
 foreach net [$block getNets] {
   set kind [$net getSigType]
   if {$kind ni {SIGNAL CLOCK}} continue
@@ -136,8 +169,12 @@ foreach net [$block getNets] {
   foreach pair $via_layers {
     lappend vias [lindex $counts [lindex $pair 0]]
   }
-  dict set nets [string map {\\ {}} [$net getName]] \
-    [list [string tolower $kind] $total $lengths $vias]
+  set name [string map {\\ {}} [$net getName]]
+  dict set nets $name [list [string tolower $kind] $total $lengths $vias]
+  set box [$net getTermBBox]
+  set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  dict set boxes $name [concat [lmap value $corners {format %.2f [expr {$value / double($dbu)}]}] \
+    [format %.3f [over_macros {*}$corners]]]
 }
 
 set pin_caps [dict create]
@@ -352,14 +389,14 @@ foreach {label values} $sets {
 file mkdir [file dirname $table_file]
 set channel [open $table_file w]
 puts $channel [join [concat net kind length_um [lmap layer $layer_names {set _ L_$layer}] \
-  [lmap via $via_names {set _ N_$via}] r_rcx_ohm c_rcx_ff] ,]
+  [lmap via $via_names {set _ N_$via}] r_rcx_ohm c_rcx_ff x0_um y0_um x1_um y1_um over_macro] ,]
 foreach {net record} $nets {
   lassign $record kind total lengths vias
   if {![dict exists $extracted $net]} continue
   lassign [dict get $extracted $net] r_rcx c_rcx
   puts $channel [join [concat [list $net $kind [format %.3f $total]] \
     [lmap length $lengths {format %.3f $length}] $vias \
-    [list [format %.4f $r_rcx] [format %.6f $c_rcx]]] ,]
+    [list [format %.4f $r_rcx] [format %.6f $c_rcx]] [dict get $boxes $net]] ,]
 }
 close $channel
 
@@ -373,7 +410,7 @@ set report [open $report_file w]
 puts $report "RC correlation of $top ($level)"
 puts $report "database    $db_file"
 puts $report "extraction  $spef_file"
-puts $report "current     $current_file"
+puts $report "current     [join $current_files {, }]"
 puts $report "fitted      [expr {$have_fit ? $fit_file : "none"}]"
 puts $report ""
 puts $report "Nets longer than $min_length um, signal and clock, with detailed-route lengths."

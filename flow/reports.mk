@@ -110,8 +110,8 @@ flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session).status)
 # Skew and flat timing before routing
 # ============================================================================
 
-# A stage's database with the estimate that the stage timed with, in one sta
-# session a corner. At the top, each partition copy is the routed one, timed
+# Skew of a stage's database with the estimate that the stage timed with, in
+# one sta session a corner. At the top, each partition copy is the routed one, timed
 # through its netlist and OpenRCX parasitics. The sessions run one after the
 # other, each on one thread.
 STAGE_DB     ?= $(OUT)/5_1_cts.odb
@@ -130,7 +130,7 @@ stage-timing: tech
 	@status=0; \
 	for corner in $(SKEW_CORNERS); do \
 	  rm -f $(STAGE_FLAT)/skew_$$corner.row; \
-	  env MODE=func CORNER=$$corner SKEW=1 TOP=$(STAGE_MODULE) TECH_DIR=$(TECH) OUT_DIR=$(STAGE_FLAT) \
+	  env MODE=func CORNER=$$corner SKEW=1 SKEW_ONLY=1 TOP=$(STAGE_MODULE) TECH_DIR=$(TECH) OUT_DIR=$(STAGE_FLAT) \
 	    TOP_NETLIST=$(STAGE_FLAT)/$(STAGE_NAME).v TOP_SPEF=$(STAGE_FLAT)/$(STAGE_NAME).$$corner.spef \
 	    $(call STAGE_BLOCK,$$corner) SDC=constraints/$(LEVEL).func.sdc \
 	    sta -no_init -no_splash -exit flow/flat_timing.tcl > $(STAGE_FLAT)/flat_$$corner.log 2>&1 || status=1; \

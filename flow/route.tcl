@@ -30,12 +30,7 @@ foreach corner {SS FF} {
 
 read_db $out_dir/5_1_shift.odb
 source $::rc_file
-
-# Global routes are timed with the layer values fitted to OpenRCX on both
-# levels' routed nets. With the platform's values, the top's M6 spine nets
-# carried 25% less capacitance than extracted (median, run r09), and five
-# spine endpoints that met setup by 33 to 41 ps here missed sign-off.
-source flow/rc_fit.tcl
+source flow/rc_fit_$level.tcl
 
 set ::clock_tree_built 1
 read_sdc_checked constraints/$level.func.sdc

@@ -203,3 +203,134 @@ proc stitch_scan_chains {groups max_length sync_pattern report_file} {
     error "scan: $missed scan flops are in no clock group"
   }
 }
+
+# ============================================================================
+# Chains grouped by clock leaf
+# ============================================================================
+
+# Scan flops in chain order, from scan_in[chain] to the scan_out buffer,
+# looking through buffers on the way.
+proc chain_flops {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  for {set step 0} {$step < 100000} {incr step} {
+    set next {}
+    set nets [list $net]
+    for {set depth 0} {$depth < 8 && $next eq {} && $nets ne {}} {incr depth} {
+      set further {}
+      foreach candidate $nets {
+        foreach iterm [$candidate getITerms] {
+          set inst [$iterm getInst]
+          if {[[$iterm getMTerm] getName] eq "SI"} {
+            set next $inst
+          } elseif {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
+                    && ![string match scan_out_buffer_* [$inst getName]]} {
+            lappend further [[$inst findITerm Y] getNet]
+          }
+        }
+      }
+      set nets [lsearch -all -inline -not $further NULL]
+    }
+    if {$next eq {}} break
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
+    if {$net eq "NULL"} break
+  }
+  return $flops
+}
+
+# Each chain keeps its flops, but visits every clock leaf once, in the order
+# in which its walk first reached the leaf. A hop between two leaves carries
+# their skew, and such hops took 3,471 of the partition's 4,005 hold buffers
+# at the tree (r13), against 5 for the 2,297 hops within a leaf.
+proc group_chains_by_leaf {groups sync_pattern} {
+  set block [ord::get_db_block]
+  set first_stages [sync_first_stages $sync_pattern]
+  set before 0
+  set after 0
+  set moved 0
+  set vacated {}
+  foreach group $groups {
+    lassign $group clock first_chain last_chain
+    for {set chain $first_chain} {$chain <= $last_chain} {incr chain} {
+      set flops [chain_flops $chain]
+      if {[llength $flops] < 2} {
+        error "scan: chain $chain holds [llength $flops] flops"
+      }
+      set out_buffer [$block findInst scan_out_buffer_$chain]
+      if {$out_buffer eq "NULL"} {
+        error "scan: no scan_out_buffer_$chain"
+      }
+
+      set leaves {}
+      set members [dict create]
+      set previous ""
+      foreach inst $flops {
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {$leaf ne $previous && $previous ne ""} {
+          incr before
+        }
+        set previous $leaf
+        if {$leaf ni $leaves} {
+          lappend leaves $leaf
+        }
+        dict lappend members $leaf $inst
+      }
+      set order {}
+      foreach leaf $leaves {
+        lappend order {*}[dict get $members $leaf]
+      }
+      incr after [expr {[llength $leaves] - 1}]
+
+      # A chain must not end on a synchronizer's first stage.
+      set last [expr {[llength $order] - 1}]
+      for {set i $last} {$i >= 0} {incr i -1} {
+        if {[[lindex $order $i] getName] ni $first_stages} break
+      }
+      if {$i < 0} {
+        error "scan: chain $chain holds only synchronizer first stages"
+      }
+      set keep [lindex $order $i]
+      lset order $i [lindex $order $last]
+      lset order $last $keep
+
+      if {$order eq $flops} continue
+      incr moved
+      set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+      foreach inst $order {
+        set pin [$inst findITerm SI]
+        if {[$pin getNet] ne $previous} {
+          lappend vacated [[$pin getNet] getName]
+          $pin disconnect
+          $pin connect $previous
+        }
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+          set previous [odb::dbNet_create $block [$inst getName]_scan]
+          [$inst findITerm QN] connect $previous
+        }
+      }
+      set pin [$out_buffer findITerm A]
+      if {[$pin getNet] ne $previous} {
+        lappend vacated [[$pin getNet] getName]
+        $pin disconnect
+        $pin connect $previous
+      }
+    }
+  }
+
+  # A buffer that fed only moved scan inputs is left without loads. It is
+  # counted and left to the timing repair, since destroying it here under
+  # the resizer crashed the next repair_design.
+  set removed 0
+  foreach name [lsort -unique $vacated] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    if {!$loads} {
+      incr removed
+    }
+  }
+  return [list $before $after $moved $removed]
+}

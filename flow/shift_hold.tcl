@@ -71,6 +71,7 @@ puts "shift_hold: $freed_arcs clock-gate arcs read without their scan-enable con
 
 read_db $out_dir/5_1_cts.odb
 source $::rc_file
+source flow/rc_fit_$level.tcl
 
 set ::clock_tree_built 1
 read_sdc_checked constraints/$level.shift.sdc

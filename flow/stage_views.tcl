@@ -26,6 +26,7 @@ foreach file $files {
 
 read_db $::env(INPUT_DB)
 source $::rc_file
+source flow/rc_fit_$level.tcl
 
 set ::clock_tree_built 1
 read_sdc_checked constraints/$level.func.sdc
