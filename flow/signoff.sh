@@ -36,6 +36,7 @@ step() {
 # left OPEN by the pending list still shows as a failed step.
 step part_final     make final LEVEL=csm_part ECO=1 THREADS=$threads ROUTE_THREADS=$threads
 step part_abstract  make abstract LEVEL=csm_part ECO=1 THREADS=$threads
+step part_tree_skew make stage-timing LEVEL=csm_part
 step part_signoff   sh -c "signoff run signoff/csm_part.toml -j $part_jobs $record | tee $logs/part_verdict.txt; grep -q '^SIGNOFF PASS' $logs/part_verdict.txt" &
 part_pid=$!
 step top_final      make final LEVEL=csm_top ECO=1 THREADS=$threads ROUTE_THREADS=$threads
@@ -52,6 +53,9 @@ fi
 
 step top_signoff    sh -c "signoff run signoff/csm_top.toml -j $threads $record | tee $logs/top_verdict.txt; grep -q '^SIGNOFF PASS' $logs/top_verdict.txt"
 
+# Hand-off views of both levels, from their final databases
+step views          make views THREADS=$threads
+
 # Project checks on the final layouts
 step part_scan      make scan-shift LEVEL=csm_part SCAN_DB=build/csm_part/6_final.odb
 step top_scan       make scan-shift LEVEL=csm_top SCAN_DB=build/csm_top/6_final.odb
@@ -59,6 +63,10 @@ step fourstate      make fourstate
 step flat_timing    make -j4 flat-timing
 step part_endpoints make endpoint-check LEVEL=csm_part
 step top_endpoints  make endpoint-check LEVEL=csm_top
+step top_tree_skew  make stage-timing LEVEL=csm_top
+step part_margins   make margins LEVEL=csm_part
+step top_margins    make margins LEVEL=csm_top
+step part_hold      make hold-breakdown LEVEL=csm_part
 step part_rc        make rc-correlation LEVEL=csm_part
 step top_rc         make rc-correlation LEVEL=csm_top
 step part_slvt      make slvt-share LEVEL=csm_part
