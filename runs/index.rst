@@ -41,6 +41,9 @@ r11    a352871†    csm_top   sign-off    +4.2       0         +0.7    0       
 r12    94e1852     csm_part  sign-off    +15.5      0         -8.4    0         0      42,222    5,682 / 14,475
 r12    94e1852     csm_top   glob. route +18.0      0         +6.0    0         n/r    n/r       n/r
 r12    94e1852     csm_top   sign-off    +9.4       0         -2.4    0         0      24,066    3,419 / 78,114
+r13    fd2d07a     csm_part  sign-off    +17.3      0         +6.6    0         0      41,041    5,596 / 14,475
+r13    fd2d07a     csm_top   glob. route +16.2      0         +12.0   0         n/r    n/r       n/r
+r13    fd2d07a     csm_top   sign-off    +1.2       0         +5.7    0         0      27,522    3,691 / 78,114
 =====  ==========  ========  ==========  =========  ========  ======  ========  =====  ========  ========================
 
 n/r: not reached by the run. +: the RTL of that commit with the back-end
@@ -69,6 +72,7 @@ the worst of both modes at FF.
 * r09_signoff_top.rst: the top's first full sign-off, its fixes, and a full sign-off run of the rebuilt top without its ECO stage.
 * r11_clean_build.rst: both levels rebuilt in a clean clone and signed off in full, with --record.
 * r12_make_signoff.rst: make signoff from a clean checkout in one go, both levels to GDS and signed off in full, with --record.
+* r13_make_signoff.rst: make signoff with split clock nets and the top's repair aims; every limit met at both levels, only flat setup and RC correlation open.
 * r10_top_shift_taps.rst: the top rebuilt with register arrays mapped word by word, shift-mode hold repair, repeated port taps and threshold swaps in its ECO stage.
 
 runs/signoff.csv holds the main figures of both levels' r12 sign-off. It is written by ``signoff run NAME.toml --record``
