@@ -12,11 +12,11 @@ VIEW_NAME   := $(if $(filter csm_top,$(LEVEL)),csm_top,csm_partition)
 VIEW        := $(VIEW_DIR)/$(VIEW_NAME)
 FINAL       := $(OUT)/6_final
 
-# The top's timing views and checks read the partition's own hand-off
-# views. A % stands for the corner.
+# The top's timing views and checks read the partition's hand-off views,
+# which are built again here from the final database rather than copied
+# from the abstract stage. A % stands for the corner.
 VIEW_BLOCK     := $(if $(filter csm_top,$(LEVEL)),$(VIEWS)/csm_part)
 VIEW_BLOCK_LIB := $(if $(VIEW_BLOCK),$(VIEW_BLOCK)/csm_partition_%.lib)
-view_block_lib  = $(if $(VIEW_BLOCK),$(VIEW_BLOCK)/csm_partition_$(1).lib)
 
 VIEW_SETUP  := $(TECH)/setup.tcl $(TECH)/rc.tcl
 VIEW_INPUTS := $(FINAL).odb $(FINAL).gds $(foreach corner,SS TT FF,$(FINAL).$(corner).spef) $(OUT)/5_3_eco.odb
@@ -56,9 +56,9 @@ views-level:
 	@for corner in SS TT FF; do \
 	  $(STAGE) views_$$corner $(VIEW)_$$corner.lib \
 	    flow/views_timing.tcl flow/checks.tcl $(SETTINGS) $(FINAL).odb $(FINAL).$$corner.spef $(SDC) $(VIEW_SETUP) \
-	    $(if $(VIEW_BLOCK),$(VIEW_BLOCK)/csm_partition_$$corner.lib) \
+	    $(subst %,$$corner,$(VIEW_BLOCK_LIB)) \
 	    -- env CORNER=$$corner VIEW=$(VIEW)_$$corner.lib INPUT_DB=$(FINAL).odb SPEF=$(FINAL).$$corner.spef \
-	       BLOCK_LIBS="$(if $(VIEW_BLOCK),$(VIEW_BLOCK)/csm_partition_$$corner.lib)" \
+	       BLOCK_LIBS="$(subst %,$$corner,$(VIEW_BLOCK_LIB))" \
 	       $(OPENROAD) flow/views_timing.tcl || exit 1; \
 	done
 
@@ -66,7 +66,7 @@ views-level:
 	  $(STAGE) views_$$mode $(VIEW).$$mode.sdc \
 	    flow/views_sdc.tcl flow/checks.tcl $(SETTINGS) $(FINAL).odb $(FINAL).SS.spef $(FINAL).FF.spef \
 	    constraints/$(LEVEL).$$mode.sdc /opt/signoff/sdc.tcl $(VIEW_SETUP) \
-	    $(call view_block_lib,SS) $(call view_block_lib,FF) \
+	    $(subst %,SS,$(VIEW_BLOCK_LIB)) $(subst %,FF,$(VIEW_BLOCK_LIB)) \
 	    -- env MODE=$$mode VIEW=$(VIEW).$$mode.sdc INPUT_DB=$(FINAL).odb SPEF=$(FINAL).%.spef \
 	       BLOCK_LIB=$(VIEW_BLOCK_LIB) $(OPENROAD) flow/views_sdc.tcl || exit 1; \
 	done
@@ -76,7 +76,7 @@ views-level:
 	  $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW).physical.v \
 	  $(foreach corner,SS TT FF,$(VIEW)_$(corner).lib $(VIEW).$(corner).spef) \
 	  $(VIEW).func.sdc $(VIEW).shift.sdc \
-	  $(if $(VIEW_BLOCK),$(foreach corner,SS TT,$(call view_block_lib,$(corner))) $(VIEW_BLOCK)/csm_partition.lef) \
+	  $(subst %,SS,$(VIEW_BLOCK_LIB)) $(subst %,TT,$(VIEW_BLOCK_LIB)) $(if $(VIEW_BLOCK),$(VIEW_BLOCK)/csm_partition.lef) \
 	  -- python3 flow/views_check.py --module $(VIEW_NAME) --views $(VIEW_DIR) --db $(FINAL).odb \
 	     --tech-dir $(TECH) --block-views "$(VIEW_BLOCK)" --report $(VIEW_DIR)/views.rpt
 	@sed -n '3,$$p' $(VIEW_DIR)/views.rpt

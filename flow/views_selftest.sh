@@ -129,4 +129,11 @@ rm "$folder/${module}_FF.lib"
 check views_liberty_missing fail "FAILED ${module}_FF.lib: missing file $folder/${module}_FF.lib" \
   views_check "$folder" --only ${module}_FF.lib
 
+# A reader that is not installed
+folder=$(case_folder no_yosys)
+python=$(python3 -c 'import sys; print(sys.executable)')
+check views_no_yosys fail "FAILED $module.v: yosys is not on the PATH" \
+  env PATH=/nonexistent "$python" flow/views_check.py --module $module --views "$folder" --db "$db" \
+    --tech-dir "${TECH_DIR:-build/tech}" --report "$folder/views.rpt" --only $module.v
+
 [ $failed -eq 0 ]
