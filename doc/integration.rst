@@ -6,38 +6,70 @@
 MEKBUDA-CSM integration notes
 =================================
 
-1 Placement
-===========
+1 Block and outline
+===================
 
 MEKBUDA-CSM holds the compressed channel state of one 64T64R sector. The SoC
-carries one instance per sector, three in all. Each instance stands between
-its channel estimator to the north and its precoder block to the south, in an
-outline of about 650 by 108 um that is fixed at RTL freeze. Its ports,
-packets and registers are given in the MEKBUDA-CSM interface specification.
+carries one instance of csm_top per sector, three in all. Each instance
+stands between its channel estimator to the north and its precoder block to
+the south. Its ports, packets and registers are given in the MEKBUDA-CSM
+interface specification. Figures in this document come from run r13,
+``make signoff`` from a clean checkout of commit fd2d07a, unless another
+run is named.
 
-The pins are grouped by interface on the edges given in the table below.
+The block is built in two levels, given in the table below. The outline is
+fixed at RTL freeze and is derived in the MEKBUDA-CSM plan, section 8.2.
 
-=====  ========================================================================
-Edge   Ports
-=====  ========================================================================
-north  csi_clk, csi_valid, csi_ready, csi_data at the west end (estimator),
-       core_clk at the middle
-west   req_valid, req_ready, req_layer, req_subband (scheduler), core_rst_n,
-       csi_rst_n, test_mode, scan_en, scan_clk, scan_in, scan_out
-south  wgt<g>_tx, wgt<g>_data, wgt<g>_credit (precoder), each group under its
-       partition, g = 0 to 3 from west to east
-=====  ========================================================================
+=========  ==============  ====================  ==========  =========================
+Level      Module          Outline (um)          Area (um2)  Contents
+=========  ==============  ====================  ==========  =========================
+csm_top    csm_top         688.28 x 114.75       78,981      top logic, 4 partitions,
+                                                             2 fakeregfile_128x64
+csm_part   csm_partition   149.04 x 100.71       15,010      4 fakeram_256x64,
+                                                             1 fakeram7_128x64
+=========  ==============  ====================  ==========  =========================
 
-Signals route on M1 to M7 inside the block, and M8 and M9 carry its power
-mesh. The block therefore takes every routing layer, and no SoC signal can
-cross it.
+The regions of csm_top are given in the table below, with x and y from its
+south-west corner.
 
-2 Clocks
+==================  ====================  ===============================================
+Region              Origin (um)           Contents
+==================  ====================  ===============================================
+west end            0, 0 (56.59 wide)     top logic, crossing buffers at the north-west
+                                          corner
+u_part0 to u_part3  56.592, 217.296,      partitions, R0, 11.66 um channels between them
+                    378.000, 538.704;
+                    all at y 4.32
+spine strip         y 105.03 to 114.75    spine wires, spine station at the middle
+egress strip        y 0 to 4.32           egress port buffers, weight-port mask registers
+==================  ====================  ===============================================
+
+Signals are routed on M1 to M7, and M8 and M9 carry only the power mesh.
+The block therefore takes every routing layer, and no SoC signal can cross
+it.
+
+2 Pins
+======
+
+Every signal pin is 0.2 um deep on the outline, on M4 on the west edge and
+on M5 on the north and south edges. The CSI ingress sits at the west end of
+the north edge, core_clk at its middle, and each weight lane group g on the
+south edge under u_part<g>, from a quarter to three quarters of the
+partition's width. The supply pins are the M9 straps over the whole block.
+The pins of csm_top are given by edge and layer in the table below, read
+from the abstract of the final layout.
+
+.. include:: integration_pins.rst
+
+3 Clocks
 ========
 
-The clocks are given in the table below. core_clk and csi_clk are asynchronous
-to each other and need no phase relation. Every top-level output is driven
-from a register.
+3.1 Clock pins
+--------------
+
+The clocks are given in the table below. core_clk and csi_clk are
+asynchronous to each other and need no phase relation. Every top-level
+output is driven from a register.
 
 ==========  =============  =========================================  ==========
 Clock       Frequency      Source                                     Edge
@@ -47,18 +79,145 @@ csi_clk     737.28 MHz     24 x the 30.72 MHz sample reference        north
 scan_clk    100 MHz        tester, used only with test_mode at 1      west
 ==========  =============  =========================================  ==========
 
-The port budgets are 540 ps on the CSI ingress, 450 ps on the scheduler
-requests and 360 ps on the weight egress, counted from the mean clock arrival
-at the registers. Test ports have half the scan_clk period.
+3.2 Insertion delay
+-------------------
 
-3 Resets
+The insertion delay of each clock pin is given in the table below, as the
+mean arrival at its registers with the early-to-late range in parentheses.
+The mean is taken midway between early and late arrival, with the
+constraints' 5% derates, as the port budgets count it. SRAM and partition
+clock pins are left out of the mean. The figures were measured with
+OpenROAD on the final database of run r13 and its SPEF of each corner, one
+corner a session, core_clk and csi_clk with the functional constraints and
+scan_clk with the shift constraints.
+
+==========  ======================  ======================  ======================
+Pin         SS (ps)                 TT (ps)                 FF (ps)
+==========  ======================  ======================  ======================
+core_clk    423.8 (381.6 to 490.9)  340.3 (298.6 to 398.9)  295.5 (239.0 to 349.1)
+csi_clk     218.5 (196.7 to 247.0)  158.6 (142.6 to 179.6)  125.7 (112.6 to 143.1)
+scan_clk    744.7 (676.0 to 858.8)  580.9 (522.6 to 655.7)  488.2 (420.9 to 557.7)
+==========  ======================  ======================  ======================
+
+core_clk reaches 3,091 registers of the top and csi_clk 332. scan_clk
+reaches all 3,423 through both clock multiplexers, and was timed with the
+clock gates' scan-enable condition taken off their clock arcs, as sign-off
+times them, since OpenSTA otherwise stops the clock at every gate with
+scan_en at 1.
+
+The core_clk path into the partitions is given in the table below: the
+top's tree to the partitions' clock pins, and the partition's own tree,
+measured in the same way on the partition's final database. The top
+balances its registers against the sum of the two (MEKBUDA-CSM plan,
+section 3.3).
+
+======================  ======================  ======================  ======================
+Path                    SS (ps)                 TT (ps)                 FF (ps)
+======================  ======================  ======================  ======================
+top to partition pins   222.6 (192.1 to 249.7)  172.6 (154.9 to 198.8)  145.0 (127.0 to 171.1)
+partition's own tree    217.1 (182.9 to 248.7)  166.0 (138.3 to 192.4)  138.6 (114.5 to 163.4)
+======================  ======================  ======================  ======================
+
+Across both levels, the late arrival of core_clk at all 24,087 register
+and SRAM clock pins (390 registers whose clock is held in the functional
+mode left out) is given in the table below, from the flat timing check
+of run r13 (``make flat-timing``), which times the top and its four
+partitions as one netlist. The skew limit is 100 ps.
+
+======  ==============  ============  ==========
+Corner  Earliest (ps)   Latest (ps)   Skew (ps)
+======  ==============  ============  ==========
+SS      410.1           490.9         80.8
+TT      322.5           398.9         76.4
+FF      266.8           349.1         82.3
+======  ==============  ============  ==========
+
+3.3 Port budgets
+----------------
+
+The port budgets are 540 ps on the CSI ingress, 450 ps on the scheduler
+requests and 360 ps on the weight egress, counted from the mean clock
+arrival at the registers given above. Test ports have half the scan_clk
+period.
+
+4 Power
+=======
+
+4.1 Rails and bumps
+-------------------
+
+The block has one supply pair, VDD and VSS. The grid is given in the table
+below. Widths and pitches are in um.
+
+=====  =====  =====  =========================  ==================================
+Layer  Width  Pitch  Level                      Use
+=====  =====  =====  =========================  ==================================
+M1     0.018  0.54   both                       rails on the cell rows
+M2     0.018  0.54   both                       rails on the cell rows
+M5     0.12   2.16   both                       straps, over the SRAMs as well
+M6     0.288  4.32   both                       straps; the partition's supply pins
+M7     0.544  10.8   csm_top                    straps, down to the partition pins
+M8     2.0    5.0    csm_top                    mesh
+M9     2.0    5.0    csm_top                    mesh; the block's supply pins
+=====  =====  =====  =========================  ==================================
+
+The mesh is fed from the SoC's bumps, taken as a 50 um array of 16 um bumps
+for each rail, in two rows at y 29 and 79 um. The VDD array starts at x 25
+um and the VSS array at x 50 um, half a pitch further east. Each bump feeds
+the M9 straps of its rail under its footprint, along its whole length. The
+feed points are given in the table below (build/csm_top/3_pdn.sources of
+run r13, expanded by flow/power_sources.py into the sign-off
+configuration's power sources).
+
+=====  =====  =============  ===========
+Rail   Bumps  Straps under   Feed points
+              a bump
+=====  =====  =============  ===========
+VDD    28     84             1,428
+VSS    26     78             1,326
+=====  =====  =============  ===========
+
+The SoC must place its bumps on this pattern. The drop figures below do
+not hold for another, and any drop above the bumps is outside the block's
+budget.
+
+4.2 Power and static drop
+-------------------------
+
+The power at the bench's workload (test=workload, functional mode, TT) and
+the static IR drop are given in the table below, from the sign-off reports
+of run r13. The top's drop is measured from the bump feed points to the
+partition pins and the top's cells, and the partition's from its M6 supply
+pins to its cells. The 3% allowed on each rail is split as 2.5% at the top
+and 0.5% in each partition, and the two levels' drops add, since a
+partition is fed at its pins.
+
+=========  ==========  ======================  ======================  ======
+Level      Power (mW)  Drop VDD                Drop VSS                Limit
+=========  ==========  ======================  ======================  ======
+csm_top    201.7       1.86% (13 mV)           2.12% (14.8 mV)         2.5%
+csm_part   44.72       0.37% (2.58 mV)         0.32% (2.24 mV)         0.5%
+=========  ==========  ======================  ======================  ======
+
+Added, the two levels drop 2.23% on VDD and 2.44% on VSS, within the 3%.
+The worst VDD drop of the top lies at u_part2 and the worst VSS drop at
+the crossing buffer u_cdc_buffer.u_buffer0, and those of the partition
+at the SRAM clock buffer of u_bank2. The top's power counts each of the
+four partitions at the 44.72 mW of the partition's own run, so the top's
+own logic and crossing buffers draw about 22.9 mW.
+
+The analysis counts 4 mW for each fakeram_256x64 and 2.5 mW for each
+fakeram7_128x64 and fakeregfile_128x64, 79 mW in an instance of csm_top.
+These are estimates, because the SRAM views are typical only.
+
+5 Resets
 ========
 
 core_rst_n and csi_rst_n are active low and asynchronous to the clocks. Each
 must be held low for at least 4 csi_clk cycles with both clocks running, and
-either can be asserted alone. The effects of each are given in the
-MEKBUDA-CSM interface specification, section 9. Two of them reach outside
-the block:
+either can be asserted alone. Both enter on the west edge. The effects of
+each are given in the MEKBUDA-CSM interface specification, section 9. Two of
+them reach outside the block:
 
 * A core reset cuts weight packets in progress on every lane group, and
   wgt<g>_tx stays low during it. The precoder's receive side must be reset
@@ -70,8 +229,10 @@ the block:
 A csi reset alone does not affect requests, stored reports or the egress.
 csi_ready and req_ready are low while the logic behind them is in reset. A
 transfer in the first cycle in which either is high again is accepted.
+Each reset port is bounded by one core_clk period (904 ps) from the port,
+without clock latency.
 
-4 Egress credit
+6 Egress credit
 ===============
 
 wgt<g>_credit is a level, one per lane group. The block sends a beat only in
@@ -80,89 +241,112 @@ the credit while at least 4 of its slots are still free, which covers the
 beats already in flight. No credit count is kept, so nothing needs restoring
 after a reset. With credit held high each lane group delivers a 26-beat
 weight packet every 32 core_clk cycles. Readback packets leave on lane group
-0 between weight packets (interface specification, section 8.2).
+0 between weight packets (MEKBUDA-CSM interface specification, section 8.2).
 
-5 Test mode and scan
-====================
+7 Test
+======
 
 test_mode is static. It is 0 in functional operation and 1 for scan, when
-scan_clk drives both clock trees through the clock multiplexers at the roots
-and the reset synchronizers are bypassed. scan_en selects shift. The block has
-48 chains of at most 600 flops each, assigned as given in the table below.
+a clock multiplexer at each clock root gives scan_clk to the core and csi
+trees and the reset synchronizers are bypassed. scan_en selects shift, and
+the functional mode holds it at 0. In shift mode the test ports are timed
+against scan_clk with half its period as budget.
 
-=========  ================================  ====================
-Chains     Logic                             Functional clock
-=========  ================================  ====================
-0 to 9     u_part0                           core_clk
-10 to 19   u_part1                           core_clk
-20 to 29   u_part2                           core_clk
-30 to 39   u_part3                           core_clk
-40 to 45   top logic                         core_clk
-46 and 47  top logic                         csi_clk
-=========  ================================  ====================
+The block has 48 chains, given in the table below with their lengths in
+run r13. Chains 10g to 10g+9 run through u_part<g>.
 
-The SRAM macros and the flops of the two reset synchronizers are not on the
-chains, so scan does not test the memories.
+=========  ===================  ==========  ===================================  =================
+Chains     Logic                Clock       Flops in a chain                     Flops
+=========  ===================  ==========  ===================================  =================
+0 to 39    u_part0 to u_part3   core_clk    535 in chains 0, 10, 20 and 30,      5,341 a partition
+                                            534 in the others
+40 to 45   top logic            core_clk    515 in chain 40, 514 in the others   3,085
+46 and 47  top logic            csi_clk     165                                  330
+=========  ===================  ==========  ===================================  =================
 
-6 Power
-=======
+A full load of the longest chain (535 flops) takes 5.35 us at 100 MHz. The
+SRAM macros, the flops of the two reset synchronizers and the four
+weight-port mask registers are not on the chains, so scan does not test
+the memories. The test-mode operation has been simulated on the RTL only.
+In run r13 ``make scan-shift`` shifted patterns unchanged through the 10
+chains of the final partition and the 8 chains of the final top.
 
-The block has one supply pair, VDD and VSS. The top's M8 and M9 mesh is fed at
-the SoC's bumps, taken as a 50 um array for each rail, and each bump feeds the
-M9 straps under its footprint. The 3% static drop allowed on each rail is
-shared as 2.5% from the bumps to the partitions and top cells and 0.5% inside
-each partition. Any drop in the SoC above the bumps is outside this budget.
-
-The SRAM power used for the IR analysis is given in the table below. All
-figures are estimates, because the SRAM views are typical only.
-
-====================  =====  =============  ==========
-Macro                 Count  Each           Total
-====================  =====  =============  ==========
-fakeram_256x64        16     4 mW           64 mW
-fakeram7_128x64       4      2.5 mW         10 mW
-fakeregfile_128x64    2      2.5 mW         5 mW
-total                 22                    79 mW
-====================  =====  =============  ==========
-
-The whole block is estimated at about 2 W/mm2, or about 140 mW an instance.
-A figure from the workload activity will replace this estimate once the block
-is routed.
-
-7 Hand-off views
+8 Hand-off views
 ================
 
-The hand-off views are listed in the table below. The final stage
-(``make final LEVEL=...``) writes the layout, netlist, DEF and parasitics of
-a level under build/<level>/, and ``make abstract`` writes the partition's
-abstract and timing models from its routed database and extracted
-parasitics, one session for each corner, so that each model carries its own
-corner's clock-to-output and insertion delay. A single target that gathers
-every view of both levels is not in place yet.
+``make views`` writes the hand-off views of both levels from their final
+databases into build/views/csm_top/ and build/views/csm_part/, the
+partition first. The final databases must come from ``make final ECO=1``.
+The views of csm_top are given in the table below. Those of the partition
+have the same form, named csm_partition.
 
-===============  ======================================  ===========
-View             Path                                    Corners
-===============  ======================================  ===========
-layout           build/<level>/6_final.gds               any
-netlist          build/<level>/6_final.v                 any
-placement        build/<level>/6_final.def               any
-parasitics       build/<level>/6_final.<corner>.spef     SS, TT, FF
-abstract         build/csm_part/csm_partition.lef        any
-timing model     build/csm_part/csm_partition_SS.lib     SS, TT, FF
-                 and the TT and FF files
-constraints      constraints/<level>.func.sdc and        func, shift
-                 constraints/<level>.shift.sdc
-===============  ======================================  ===========
+===========================  =========================================  ===========
+File                         View                                       Corners
+===========================  =========================================  ===========
+csm_top.gds                  layout with fill, the partitions and kit   any
+                             cells merged, SRAMs as empty cells (the
+                             kit has no SRAM GDS)
+csm_top.lef                  abstract: outline, pins, supply pins on    any
+                             M9, obstructions
+csm_top_{SS,TT,FF}.lib       timing model, one corner each              SS, TT, FF
+csm_top.v                    netlist without physical cells (fill,      any
+                             taps)
+csm_top.physical.v           netlist with every instance and its        any
+                             supply pins
+csm_top.{SS,TT,FF}.spef      parasitics, OpenRCX                        SS, TT, FF
+csm_top.{func,shift}.sdc     constraints of each mode                   func, shift
+views.rpt                    check of the views against the final       any
+                             database
+===========================  =========================================  ===========
 
-The parasitics come from OpenRCX with the kit's single set of extraction
-rules, which serves every timing corner. The SS model (0.63 V, 100 C) is for
-setup and the FF model for hold, as at sign-off. The netlist of csm_top
-instantiates csm_partition four times, and the partition's SPEF is read once
-for each instance.
+The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C).
+Setup is signed off at SS and hold at FF. The kit has one set of
+extraction rules, so the three SPEF files hold the same values. The netlist
+of csm_top instantiates csm_partition four times, and the partition's SPEF
+is read once for each instance.
 
-8 Sign-off status
+9 Sign-off status
 =================
 
-The README states which levels are signed off, with each open item and its
-best figure. Views built before both levels pass sign-off come from the best
-routed database and are not signed off.
+Neither level is signed off. Both verdicts of run r13 read SIGNOFF FAIL,
+yet every timing, clock and electrical item passed on its own figures.
+The failed checks fail on their rows in signoff/pending, because sign-off fails a pending
+row under which nothing fails any more: csm_part:slack:hold/*/* and
+csm_part:electrical:slew/* at the partition, and csm_top:slack:hold/*/FF,
+csm_top:clocks:port_skew/func/* and csm_top:electrical:slew/* at the top.
+These rows have since been removed. The top's levels check stays open
+while the partition's verdict is FAIL.
+The results are given in the table below.
+
+=====================  ===============================================  ===========
+Check                  Run r13                                          Verdict
+=====================  ===============================================  ===========
+csm_part sign-off      25 passed; setup +17.3 ps (SS), hold +6.6 ps     FAIL, stale
+                       (FF), no slew over 150 ps (worst 135.4 ps), IR   rows only
+                       drop 0.37%, 44.72 mW
+csm_top sign-off       24 passed; setup +1.2 ps (SS), hold +5.7 ps      FAIL, stale
+                       (FF), port skew 34.9 ps at FF (limit 45.2 ps),   rows only
+                       no slew over 150 ps (worst 138.8 ps), IR drop
+                       2.12%, 201.7 mW
+csm_top levels         follows the partition's verdict                  OPEN
+scan shift             10 and 8 chains of the final layouts             PASS
+four-state reset       1,033 cycles                                     PASS
+endpoint check         no endpoint that met its global-route margin     PASS
+                       fails sign-off, at either level
+flat timing            functional setup -14.1 ps at SS on 5 endpoints   FAIL
+                       (4 in u_part3's egress, a clock-gate enable in
+                       u_part0); functional hold +5.7 ps and shift
+                       hold +1.7 ps at FF; skew as in section 3.2
+RC correlation         R within 10% of OpenRCX for 29.6% (part) and     FAIL
+                       36.3% (top) of nets over 20 um, C for 64.3% and
+                       36.2%, against 90%
+SLVT share             4.88% (part), 12.04% (top), limit 25%            PASS
+utilization            47.46% placed, 51.42% final (part)               PASS
+=====================  ===============================================  ===========
+
+The open items are therefore the flat functional setup at SS, which
+neither level's own sign-off sees, the RC correlation at both levels, and
+the cell counts over plan that signoff/pending records (36,139 placed
+cells in the partition and 22,954 of the top's own in run r13, against
+about 26,000 and 12,000 planned). The views of section 8 were not built by
+run r13.

@@ -2,7 +2,7 @@
 # views.mk : hand-off views of both levels
 # ============================================================================
 
-.PHONY: views views-level views-selftest
+.PHONY: views views-level views-selftest pin-table
 
 VIEWS       ?= $(BUILD)/views
 VIEW_LEVELS ?= csm_part csm_top
@@ -88,3 +88,14 @@ views-level:
 # Damages one view of each kind in a copy of the partition's views.
 views-selftest: tech
 	@env TECH_DIR=$(TECH) sh flow/views_selftest.sh $(VIEWS)/csm_part $(BUILD)/csm_part/6_final.odb $(VIEWS)/selftest
+
+# ============================================================================
+# Pin table of the integration notes
+# ============================================================================
+
+# PIN_RUN names the run whose views the table comes from.
+PIN_RUN ?=
+
+pin-table:
+	@test -n "$(PIN_RUN)" || { echo "pin-table: give PIN_RUN, the run that built the views" >&2; exit 1; }
+	python3 flow/pin_table.py $(VIEWS)/csm_top/csm_top.lef --run $(PIN_RUN) --output doc/integration_pins.rst
