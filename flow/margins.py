@@ -407,7 +407,7 @@ def stage_rows(level, stages, signoff_path, errors, notes):
     if verdict is not None:
         notes.append(f"Sign-off's verdict in report.json is {verdict}.")
 
-    # Report ages: each must be written after the one of the stage before.
+    # Reports older than the stage before
     paths = [synth.path, place.path, cts.path, shift.path, route.path, eco.path, final.path, signoff_path]
     present = [path for path in paths if path.is_file()]
     for earlier, later in zip(present, present[1:]):
