@@ -19,24 +19,33 @@ block is built on the ASAP7 kit with the project's Yosys and OpenROAD flow.
 
 The block has two levels, listed in the table below. The partition is
 hardened once and placed four times. Cells are counted as placed, after
-placement and its repair, without tap, tie, fill and decap cells.
+placement and its repair, without tap, tie, fill and decap cells. The
+specification's estimate is given beside the measured count of run r14.
 
-=========  ==============  ============  ===========  ==================================
-Level      Module          Instances     Planned      SRAM macros (wrapper)
-                                         cells
-=========  ==============  ============  ===========  ==================================
-csm_part   csm_partition   u_part0 to    26,000       4 fakeram_256x64 (csm_ram_256x64),
-                           u_part3                    1 fakeram7_128x64 (csm_ram_128x64)
-csm_top    csm_top         1             12,000 own   2 fakeregfile_128x64
-                                                      (csm_ram_2c_128x64)
-=========  ==============  ============  ===========  ==================================
+=========  ==============  ============  ==============  =========  ==================================
+Level      Module          Instances     Estimate        Placed     SRAM macros (wrapper)
+                                         (cells)         (r14)
+=========  ==============  ============  ==============  =========  ==================================
+csm_part   csm_partition   u_part0 to    26,000          36,207     4 fakeram_256x64 (csm_ram_256x64),
+                           u_part3                                  1 fakeram7_128x64 (csm_ram_128x64)
+csm_top    csm_top         1             12,000 own      22,954     2 fakeregfile_128x64
+                                                                    (csm_ram_2c_128x64)
+block                                    116,000         167,782    22
+=========  ==============  ============  ==============  =========  ==================================
 
-As placed, the block holds 116,000 cells and 22 SRAM macros, of which 38,000
-cells are unique. The sizing parameter KEPT (kept entries per subband-layer,
-and so the number of phase-rotator lanes and coefficient slots) is planned at
-16 and may lie between 12 and 20. It is fixed after the first synthesis and
-placement, from their measured ratio, so that a placed csm_part comes nearest
-26,000 cells. The vector rate does not depend on it.
+The sizing parameter KEPT (kept entries per subband-layer, and so the number
+of phase-rotator lanes and coefficient slots) was planned at 16 and may lie
+between 12 and 20. It was fixed at 12, the smallest allowed, after the first
+synthesis and placement, and the partition is still 39% above the estimate.
+The difference lies in how ASAP7 maps the datapath. Of the partition's
+35,940 cells after synthesis (run r13), 5,341 are scan flops, 4,764 are
+XOR and XNOR gates and 1,040 are majority gates of the lanes' adders and
+multipliers, and 4,858 are buffers and inverters that the mapper adds for
+delay. The estimate counted about 21,000 cells beside the flops. The top's
+own count is 22,954 against 12,000, because its long spine and egress nets
+take repeaters every few tens of microns (7,349 buffers as placed in r14,
+with repair aimed 40% under the slew limit). The vector rate does not depend
+on KEPT.
 
 2 Units
 =======
@@ -507,10 +516,10 @@ partition standard cells           (1,800 + 2,100) + 15% for clock tree        a
                                    and repair
 partition macros                   4 x 16.72 x 42 + 16.72 x 21.6               3,170
 partition core                     4,500 / 0.46 + 3,170                        about 13,000
-partition outline                  142 x 94                                    13,350
+partition outline                  149.04 x 100.71, frozen (section 8.2)       15,010
 top standard cells                 12,000 cells, planned                       about 2,300
 top macros                         2 x 8.36 x 33.6                             560
-block outline                      650 x 108                                   70,200
+block outline                      688.28 x 114.75, frozen (section 8.2)       78,981
 =================================  ==========================================  ===========
 
 If all top cells stood in the 44 um west region, that region would be at

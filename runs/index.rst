@@ -14,37 +14,40 @@ at the SS corner with the stage's parasitics (placement estimates before global
 route). Hold, overflow and DRC are given once the stage that measures them has
 run. Cells are counted as placed, without tap, tie, fill and decap cells.
 
-=====  ==========  ========  ==========  =========  ========  ======  ========  =====  ========  ========================
-Run    Commit      Level     Stage       WNS (ps)   TNS (ps)  Hold    Overflow  DRC    Cells     Area (um2, cells/core)
-=====  ==========  ========  ==========  =========  ========  ======  ========  =====  ========  ========================
-r01    ee1df14*    csm_part  placement   +13.2      0         n/r     n/r       n/r    45,782    6,332 / 17,335
-r01    ee1df14*    csm_top   placement   -293.1     -2,767    n/r     n/r       n/r    20,084    3,156 / 91,000
-r02    372dd22     csm_part  placement   -0.6       -0.6      n/r     n/r       n/r    35,839    5,195 / 17,335
-r02    372dd22     csm_top   placement   -293.3     -3,198    n/r     n/r       n/r    18,073    2,864 / 90,069
-r03    e2ac137     csm_part  placement   +9.2       0         n/r     n/r       n/r    35,888    5,193 / 14,475
-r03    e2ac137     csm_top   placement   -6.4       -32.6     n/r     n/r       n/r    19,953    3,204 / 78,114
-r04    ceffe2a     csm_part  placement   +9.2       0         n/r     n/r       n/r    36,139    5,211 / 14,475
-r04    ceffe2a     csm_top   placement   -6.4       -28.6     n/r     n/r       n/r    20,147    3,171 / 78,114
-r05    trial       csm_part  sign-off    +29.2      0         +1.8    0         0      n/r       5,553 / 14,475
-r06    c7b79e9     csm_part  sign-off    +33.0      0         +0.4    0         0      n/r       5,553 / 14,475
-r07    933f2f5     csm_part  sign-off    +27.3      0         +8.7    0         0      n/r       5,677 / 14,475
-r07    933f2f5     csm_top   glob. route -47.2     -199.3    +6.0    0         n/r    n/r       n/r
-r08    cc95d90     csm_part  sign-off    +27.3      0         +8.7    0         0      n/r       5,677 / 14,475
-r08    b6acdb1+    csm_top   glob. route +16.4      0         +6.0    0         n/r    n/r       n/r
-r09    adb8b91     csm_top   glob. route +18.8      0         +6.0    0         n/r    n/r       n/r
-r09    adb8b91     csm_top   sign-off    -17.2      -280.6    -68.1   0         0      22,866    3,322 / 78,114
-r10    7fe48f5     csm_top   glob. route +16.9      0         +6.0    0         n/r    n/r       n/r
-r10    7fe48f5†    csm_top   sign-off    +5.5       0         -50.0   0         0      22,922    3,323 / 78,114
-r11    d175de0‡    csm_part  sign-off    +24.8      0         +7.6    0         0      41,990    5,664 / 14,475
-r11    a352871     csm_top   glob. route +17.5      0         +6.0    0         n/r    n/r       n/r
-r11    a352871†    csm_top   sign-off    +4.2       0         +0.7    0         0      24,016    3,413 / 78,114
-r12    94e1852     csm_part  sign-off    +15.5      0         -8.4    0         0      42,222    5,682 / 14,475
-r12    94e1852     csm_top   glob. route +18.0      0         +6.0    0         n/r    n/r       n/r
-r12    94e1852     csm_top   sign-off    +9.4       0         -2.4    0         0      24,066    3,419 / 78,114
-r13    fd2d07a     csm_part  sign-off    +17.3      0         +6.6    0         0      41,041    5,596 / 14,475
-r13    fd2d07a     csm_top   glob. route +16.2      0         +12.0   0         n/r    n/r       n/r
-r13    fd2d07a     csm_top   sign-off    +1.2       0         +5.7    0         0      27,522    3,691 / 78,114
-=====  ==========  ========  ==========  =========  ========  ======  ========  =====  ========  ========================
+=====  ==========  ========  ===========  =========  ========  ======  ========  =====  ========  ========================
+Run    Commit      Level     Stage        WNS (ps)   TNS (ps)  Hold    Overflow  DRC    Cells     Area (um2, cells/core)
+=====  ==========  ========  ===========  =========  ========  ======  ========  =====  ========  ========================
+r01    ee1df14*    csm_part  placement    +13.2      0         n/r     n/r       n/r    45,782    6,332 / 17,335
+r01    ee1df14*    csm_top   placement    -293.1     -2,767    n/r     n/r       n/r    20,084    3,156 / 91,000
+r02    372dd22     csm_part  placement    -0.6       -0.6      n/r     n/r       n/r    35,839    5,195 / 17,335
+r02    372dd22     csm_top   placement    -293.3     -3,198    n/r     n/r       n/r    18,073    2,864 / 90,069
+r03    e2ac137     csm_part  placement    +9.2       0         n/r     n/r       n/r    35,888    5,193 / 14,475
+r03    e2ac137     csm_top   placement    -6.4       -32.6     n/r     n/r       n/r    19,953    3,204 / 78,114
+r04    ceffe2a     csm_part  placement    +9.2       0         n/r     n/r       n/r    36,139    5,211 / 14,475
+r04    ceffe2a     csm_top   placement    -6.4       -28.6     n/r     n/r       n/r    20,147    3,171 / 78,114
+r05    trial       csm_part  sign-off     +29.2      0         +1.8    0         0      n/r       5,553 / 14,475
+r06    c7b79e9     csm_part  sign-off     +33.0      0         +0.4    0         0      n/r       5,553 / 14,475
+r07    933f2f5     csm_part  sign-off     +27.3      0         +8.7    0         0      n/r       5,677 / 14,475
+r07    933f2f5     csm_top   glob. route  -47.2      -199.3    +6.0    0         n/r    n/r       n/r
+r08    cc95d90     csm_part  sign-off     +27.3      0         +8.7    0         0      n/r       5,677 / 14,475
+r08    b6acdb1+    csm_top   glob. route  +16.4      0         +6.0    0         n/r    n/r       n/r
+r09    adb8b91     csm_top   glob. route  +18.8      0         +6.0    0         n/r    n/r       n/r
+r09    adb8b91     csm_top   sign-off     -17.2      -280.6    -68.1   0         0      22,866    3,322 / 78,114
+r10    7fe48f5     csm_top   glob. route  +16.9      0         +6.0    0         n/r    n/r       n/r
+r10    7fe48f5†    csm_top   sign-off     +5.5       0         -50.0   0         0      22,922    3,323 / 78,114
+r11    d175de0‡    csm_part  sign-off     +24.8      0         +7.6    0         0      41,990    5,664 / 14,475
+r11    a352871     csm_top   glob. route  +17.5      0         +6.0    0         n/r    n/r       n/r
+r11    a352871†    csm_top   sign-off     +4.2       0         +0.7    0         0      24,016    3,413 / 78,114
+r12    94e1852     csm_part  sign-off     +15.5      0         -8.4    0         0      42,222    5,682 / 14,475
+r12    94e1852     csm_top   glob. route  +18.0      0         +6.0    0         n/r    n/r       n/r
+r12    94e1852     csm_top   sign-off     +9.4       0         -2.4    0         0      24,066    3,419 / 78,114
+r13    fd2d07a     csm_part  sign-off     +17.3      0         +6.6    0         0      41,041    5,596 / 14,475
+r13    fd2d07a     csm_top   glob. route  +16.2      0         +12.0   0         n/r    n/r       n/r
+r13    fd2d07a     csm_top   sign-off     +1.2       0         +5.7    0         0      27,522    3,691 / 78,114
+r14    be526c2     csm_part  sign-off     +23.6      0         +7.0    0         0      38,220    5,396 / 14,475
+r14    be526c2     csm_top   glob. route  +16.4      0         +12.0   0         n/r    n/r       n/r
+r14    be526c2     csm_top   sign-off     +1.4       0         +7.4    0         0      26,241    3,604 / 78,114
+=====  ==========  ========  ===========  =========  ========  ======  ========  =====  ========  ========================
 
 n/r: not reached by the run. +: the RTL of that commit with the back-end
 scripts of the commit that added record r08. trial: a database from back-end scripts that
@@ -73,9 +76,11 @@ the worst of both modes at FF.
 * r11_clean_build.rst: both levels rebuilt in a clean clone and signed off in full, with --record.
 * r12_make_signoff.rst: make signoff from a clean checkout in one go, both levels to GDS and signed off in full, with --record.
 * r13_make_signoff.rst: make signoff with split clock nets and the top's repair aims; every limit met at both levels, only flat setup and RC correlation open.
+* r14_make_signoff.rst: the closing make signoff, SIGNOFF PASS at both levels, views built; open: flat shift hold and RC correlation.
+* r14_reports.rst: excerpts of r14's RC correlation, margin and hold-buffer reports.
 * r10_top_shift_taps.rst: the top rebuilt with register arrays mapped word by word, shift-mode hold repair, repeated port taps and threshold swaps in its ECO stage.
 
-runs/signoff.csv holds the main figures of both levels' r12 sign-off. It is written by ``signoff run NAME.toml --record``
+runs/signoff.csv holds the main figures of both levels' r14 sign-off. It is written by ``signoff run NAME.toml --record``
 and is not edited by hand. The r09 sign-off row gives the worst hold of
 either mode (shift mode at FF); its functional hold is -5.4 ps. Run r10's
 sign-off was made without --record, so its record check failed on the

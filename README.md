@@ -9,64 +9,66 @@ subbands. The block is built on the ASAP7 kit in two levels: a partition
 (csm_part, module csm_partition) hardened once and placed four times, and the
 top (csm_top), closed at core_clk 1,105.92 MHz.
 
-![csm_top routed, run r12](runs/r12_csm_top_final.png)
+![csm_top routed, run r14](runs/r14_csm_top_final.png)
 
-## Status
+## Release 1.0
 
-The block is **not signed off**. Figures below come from run r12 (record
-`runs/r12_make_signoff.rst`): one `RECORD=1 make signoff THREADS=13` from a
-clean checkout of commit 94e1852, which built both levels from synthesis to
-GDS, signed off each in full with `--record` and ran the project's checks,
-with no stage run by hand (4 h 13 min). Later commits change the flow
-(clock-net splits, the ECO stage's rerouting); they have been run only as
-the clock-tree stage, not yet routed or signed off.
+This is release 1.0 of MEKBUDA-CSM. Its figures come from run r14 (record
+`runs/r14_make_signoff.rst`): one `RECORD=1 make signoff THREADS=13` from a
+clean checkout of commit be526c2, which built both levels from synthesis to
+GDS, signed off each with `--record`, ran the project's checks and wrote the
+hand-off views, with no stage run by hand (1 h 56 min). The commits after
+be526c2 change the views' stage inputs, their self-test, a label of the
+margin report, the documents and the run records; they change no layout
+stage.
 
-* csm_part: `SIGNOFF FAIL`, 23 checks pass; setup +15.5 ps, IR drop 0.35%,
-  44.77 mW. The clock slew limit now passes (59.6 ps against 60 ps). It
-  fails hold on one endpoint (-8.4 ps at FF, -3.4 ps at TT: a clock leaf
-  routed again by the ECO stage) and the slew limit at 10 clock-gate clock
-  pins (worst 167.7 ps against 150 ps).
-* csm_top: `SIGNOFF FAIL`, 24 checks pass; setup +9.4 ps; DRC, LVS,
-  routing, equivalence, gate-level simulation, bench, coverage, mutants,
-  rtl, crossings, IR drop (1.87% / 2.11%) and power pass. It fails hold by
-  0.04 ps (functional, FF) and 2.4 ps (shift, FF); open: one mask register's
-  port skew at FF (50.4 ps early, limit 45.2 ps), 13 slews, and the levels
-  check, which follows the partition's verdict.
-* Flat timing across both levels misses functional setup by 4.2 ps, hold by
-  8.4 ps (functional) and 17.9 ps (shift) at FF; core_clk skew across both
-  levels is 83.4, 91.0 and 110.8 ps at SS, TT and FF, over the 100 ps limit
-  at FF. RC correlation misses its goal at both levels.
+* csm_part: `SIGNOFF PASS`, 27 checks pass. Setup +23.6 ps at SS, hold
+  +7.0 ps at FF, IR drop 0.35%, 44.72 mW at the workload.
+* csm_top: `SIGNOFF PASS`, 28 checks pass. Setup +1.4 ps at SS, hold
+  +7.4 ps at FF, IR drop 2.12%, 201.74 mW at the workload.
+* The project's checks: 20 steps of `flow/signoff.sh` pass (scan shift at
+  both levels, four-state reset, endpoint checks, SLVT share, utilization,
+  skew at the clock tree, margins, hand-off views) and 3 fail.
 
-Open items stand in `signoff/pending`. The RTL is frozen (see "RTL freeze"
-below). The placement figures below come from commit `ceffe2a` (run r04)
-unless a later run is named.
+The block is **not signed off**, because two of the project's own checks
+fail. Flat timing across both levels misses shift-mode hold at FF by 5.1 ps
+on 8 endpoints in u_part0, which the top's sign-off through the partition's
+timing view passes at +7.4 ps. RC correlation meets its goal for R (100%)
+but not for C (66.2% in the partition, 68.8% at the top, against 90% of
+nets), after three fits; the error follows the coupling density around a
+net, which a value per layer cannot follow. Both stand in `signoff/pending`
+with their causes. The test-mode run of the top bench passes on r14's final
+netlists of both levels, run after `make signoff` (`make testmode-netlist`).
 
-The specification's targets against the measured results are listed below.
+The specification's targets against the measured results of run r14 are
+listed below.
 
 | Target                                   | Limit                | Measured                              | Source                  |
 |------------------------------------------|----------------------|---------------------------------------|-------------------------|
-| core_clk 1,105.92 MHz at SS, placed WNS  | >= -45 ps (5%)       | +9.2 ps                               | r04, csm_part           |
-| core_clk 1,105.92 MHz at SS, placed WNS  | >= -45 ps (5%)       | -16.0 ps (TNS -581.0 ps)              | r12, csm_top            |
-| Request to first weight, no contention   | <= 23 cycles         | 20 cycles                             | bench, workload         |
-| Weights per 1,000 core cycles            | >= 7,800 of 8,000    | 8,000                                 | bench, workload         |
-| Partition cells, as placed               | about 26,000         | 36,139 at KEPT 12, the smallest KEPT  | r04, csm_part           |
-| Top cells of its own, as placed          | about 12,000         | 20,223                                | r12, csm_top            |
-| Block cells, as placed                   | about 116,000        | 164,779 (4 x 36,139 + 20,223)         | r12                     |
-| Partition utilization                    | 46%                  | 47.46% placed, 52.21% final           | r12, make utilization   |
-| Outline                                  | about 6:1            | 688.28 x 114.75 um (6.0:1)            | r04, csm_top            |
-| Scan chains, shifted clean               | <= 600 flops         | 535 (partition), 515 (top), both on final netlists | r12, make scan-shift |
-| SLVT share                               | <= 25% of cells      | 4.75% (partition), 8.65% (top), final | r12, make slvt-share |
-| Mutants caught                           | 26 of 30, 14 of 20   | part 30 and 20, top 29 and 18         | signoff mutants         |
-| RTL coverage, lines and branches         | >= 90%               | part 100% and 99.5%, top 99.6% and 97.8% | signoff coverage, frozen RTL |
-| core_clk skew                            | <= 100 ps            | across both levels 83.4 ps SS, 91.0 ps TT, 110.8 ps FF | r12, make flat-timing |
-| Static IR drop                           | 0.5% part, 2.5% top  | partition 0.35%; top 1.87% VDD, 2.11% VSS | r12 sign-off |
-| RC correlation                           | 10% for 90% of nets  | partition: R 30.1%, C 65.1%; top: R 27.8%, C 40.4% | r12, make rc-correlation |
-| Setup and hold at sign-off               | no violation         | partition +15.5 ps, -8.4 ps; top +9.4 ps, -2.4 ps, worst of both modes | r12 sign-off |
+| core_clk 1,105.92 MHz at SS, sign-off    | no violation         | partition +23.6 ps, top +1.4 ps       | r14 sign-off            |
+| Hold at FF, both modes, sign-off         | no violation         | partition +7.0 ps, top +7.4 ps        | r14 sign-off            |
+| core_clk at SS, placed WNS               | >= -45 ps (5%)       | partition +18.3 ps, top -34.1 ps      | r14 placement           |
+| Request to first weight, no contention   | <= 23 cycles         | 20 cycles                             | r14 bench, workload     |
+| Weights per 1,000 core cycles            | >= 7,800 of 8,000    | 8,000                                 | r14 bench, workload     |
+| Partition cells, as placed               | about 26,000         | 36,207 at KEPT 12, the smallest KEPT  | r14 placement           |
+| Top cells of its own, as placed          | about 12,000         | 22,954                                | r14 placement           |
+| Block cells, as placed                   | about 116,000        | 167,782 (4 x 36,207 + 22,954)         | r14 placement           |
+| SRAM macros                              | 22                   | 22                                    | r14                     |
+| Partition utilization                    | 46%                  | 46.1% as floorplanned, 47.53% without taps and halos; 49.59% final | r14, make utilization |
+| Outline                                  | about 6:1            | 688.28 x 114.75 um (6.0:1)            | r14, csm_top            |
+| Scan chains, shifted clean               | <= 600 flops         | 535 (partition), 515 (top), both on final netlists | r14, make scan-shift |
+| SLVT share                               | <= 25% of cells      | 5.33% (partition), 12.76% (top), final | r14, make slvt-share  |
+| Mutants caught                           | 26 of 30, 14 of 20   | part 30 and 20, top 29 and 18         | r14 sign-off            |
+| RTL coverage, lines and branches         | >= 90%               | part 100% and 99.5%, top 99.6% and 97.8% | r14 sign-off         |
+| core_clk skew                            | <= 100 ps            | across both levels 78.0 ps SS, 88.4 ps TT, 96.0 ps FF | r14, make flat-timing |
+| Static IR drop                           | 0.5% part, 2.5% top  | partition 0.35%, top 2.12%            | r14 sign-off            |
+| RC correlation                           | 10% for 90% of nets  | partition R 100%, C 66.2%; top R 100%, C 68.8% | r14, make rc-correlation |
+| Flat timing across both levels           | no violation         | setup +1.4 ps; hold +7.0 ps (functional), -5.1 ps (shift) | r14, make flat-timing |
 
 KEPT, the number of kept entries and lanes per subband-layer, is 12, the
-smallest allowed, and the partition is still 39% above its planned size; the
-outline was therefore derived from the measured area at the specification's
-6:1 (doc/plan.rst, section 8.2). Open items stand in `signoff/pending`.
+smallest allowed, and the partition is still 39% above its estimated size;
+the outline was therefore derived from the measured area at the
+specification's 6:1 (doc/plan.rst, sections 1 and 8.2).
 
 Known weaknesses of the verification:
 
@@ -81,23 +83,26 @@ Known weaknesses of the verification:
   rest on 64 runs of 20,000 random cycles (run r10, `--only rtl`).
   Equivalence to the synthesized netlist and gate-level simulation pass at
   both levels.
-* The route stage times global routes with layer values refitted to
-  OpenRCX, yet the top's spine lost 65 ps of setup from global route to the
-  routed database (run r10); the ECO stage's threshold swaps recovered it.
+* Every stage estimates with layer values fitted to each level's own
+  OpenRCX extraction, yet the top lost 36 ps of setup from global route
+  (+16.4 ps) to the routed database (-19.5 ps) in run r14; the ECO stage's
+  100 threshold swaps recovered it, to +1.4 ps at sign-off.
 * The top's ECO stage repairs by threshold swaps only: an incremental
   detailed route of the top takes about 20 minutes an iteration over the
   whole die, and a trial that repaired the top's slews with new buffers
   left more slews (28 against 18) and worse hold (-4.2 ps) (record r12).
-  Hold misses that a swap cannot mend stay open there.
+  Hold misses that a swap cannot mend would stay open there.
 * A router marker left by the route stage is handed to the ECO stage; r12
-  routed with none, so that handover has been exercised only by the flow
-  self-test's report cases and by r11's ECO stage, which cleared one.
-* Flat timing reads the partition with the flow's OpenRCX parasitics, not
-  sign-off's.
-* The flow's own RC estimate differs from OpenRCX by more than 10% on a third
-  of the partition's nets for capacitance (run r08); the fitted layer values
-  in flow/rc_fit.tcl are read by the route stage only.
-* The test-mode run has been simulated on the RTL only.
+  to r14 routed with none, so that handover has been exercised only by the
+  flow self-test's report cases and by r11's ECO stage, which cleared one.
+* Flat timing reads the partition with the flow's OpenRCX parasitics, as
+  `make signoff` runs it. A passing partition sign-off now keeps its own
+  SPEF, which `FLAT_BLOCK_SPEF` can name.
+* The top keeps the set-up's placement wire values rather than its fitted
+  ones, because its global placement diverged (GPL-0305) with a fitted
+  value in a trial; its layer values are fitted.
+* The test-mode run on the final netlists (`make testmode-netlist`, about
+  16 minutes a level at one thread) runs outside `make signoff`.
 
 ## RTL freeze
 
@@ -126,8 +131,14 @@ repository; `make tech` builds the technology set-up in `build/tech`.
 | `make place LEVEL=csm_part`     | synthesis, floorplan, power grid and placement of one level     |
 | `make place-all`                | both levels: partition, its abstract views, then the top        |
 | `make cts`, `route`, `final`, `eco` | clock tree, routing, final views and ECO of one level (the back end is still being brought up) |
-| `make signoff`                  | both levels to GDS, sign-off of each and the project's checks (4 h 13 min at THREADS=13 in run r12; outside CI) |
+| `make signoff`                  | both levels to GDS, sign-off of each, the project's checks and the hand-off views (1 h 56 min at THREADS=13 in run r14; outside CI) |
+| `make views`                    | the hand-off views of both levels from their final databases, each opened by the tool that reads it |
 | `make flat-timing`, `endpoint-check`, `rc-correlation`, `slvt-share`, `utilization` | the project's own checks on final layouts |
+| `make stage-timing LEVEL=...`   | skew at SS, FF and TT of a stage's database (the clock tree by default) |
+| `make margins LEVEL=...`        | worst slack after every stage against the plan's margins            |
+| `make hold-breakdown LEVEL=csm_part` | the clock tree's hold buffers by mode, path class and margin, with their drift to sign-off |
+| `make testmode-netlist LEVEL=...` | the top bench's test-mode run on the final netlists               |
+| `make rc-fit LEVEL=...`, `make pin-table PIN_RUN=...` | regenerate flow/rc_fit_LEVEL.tcl and doc/integration_pins.rst |
 | `make check-floorplan`          | holds the placed level to the floorplan and scan targets        |
 | `make flow-selftest`            | shows that each of the flow's own checks fails on a bad input   |
 | `make fourstate`                | four-state reset simulation of csm_top in Icarus                |
@@ -139,6 +150,17 @@ repository; `make tech` builds the technology set-up in `build/tech`.
 
 `build/` is a work folder and is never committed. Every stage saves its
 database and is redone only when the content of its inputs changes.
+
+## Databases and views
+
+Each level's routed database is build/NAME/5_2_route.odb (`make route`),
+and its ECO-repaired database build/NAME/5_3_eco.odb (`make eco`). The
+final database build/NAME/6_final.odb (`make final ECO=1`, as `make signoff`
+runs it) is the ECO database with fill, and sign-off and the hand-off views
+read it. `make views` writes the views into build/views/NAME/: the filled
+GDS, the LEF abstract, Liberty at SS, TT and FF (one corner a session), the
+netlist with and without physical cells, SPEF at each corner and the SDC of
+each mode. doc/integration.rst describes them.
 
 ## Layout of the repository
 
