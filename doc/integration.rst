@@ -13,8 +13,8 @@ MEKBUDA-CSM holds the compressed channel state of one 64T64R sector. The SoC
 carries one instance of csm_top per sector, three in all. Each instance
 stands between its channel estimator to the north and its precoder block to
 the south. Its ports, packets and registers are given in the MEKBUDA-CSM
-interface specification. Figures in this document come from run r13,
-``make signoff`` from a clean checkout of commit fd2d07a, unless another
+interface specification. Figures in this document come from run r14,
+``make signoff`` from a clean checkout of commit be526c2, unless another
 run is named.
 
 The block is built in two levels, given in the table below. The outline is
@@ -57,7 +57,7 @@ the north edge, core_clk at its middle, and each weight lane group g on the
 south edge under u_part<g>, from a quarter to three quarters of the
 partition's width. The supply pins are the M9 straps over the whole block.
 The pins of csm_top are given by edge and layer in the table below, read
-from the abstract of the final layout.
+from the abstract among the hand-off views of run r14 (section 8).
 
 .. include:: integration_pins.rst
 
@@ -87,16 +87,16 @@ mean arrival at its registers with the early-to-late range in parentheses.
 The mean is taken midway between early and late arrival, with the
 constraints' 5% derates, as the port budgets count it. SRAM and partition
 clock pins are left out of the mean. The figures were measured with
-OpenROAD on the final database of run r13 and its SPEF of each corner, one
+OpenROAD on the final database of run r14 and its SPEF of each corner, one
 corner a session, core_clk and csi_clk with the functional constraints and
 scan_clk with the shift constraints.
 
 ==========  ======================  ======================  ======================
 Pin         SS (ps)                 TT (ps)                 FF (ps)
 ==========  ======================  ======================  ======================
-core_clk    423.8 (381.6 to 490.9)  340.3 (298.6 to 398.9)  295.5 (239.0 to 349.1)
-csi_clk     218.5 (196.7 to 247.0)  158.6 (142.6 to 179.6)  125.7 (112.6 to 143.1)
-scan_clk    744.7 (676.0 to 858.8)  580.9 (522.6 to 655.7)  488.2 (420.9 to 557.7)
+core_clk    435.5 (393.3 to 504.9)  351.3 (298.1 to 412.0)  306.2 (238.5 to 361.8)
+csi_clk     227.8 (204.6 to 258.5)  164.6 (147.8 to 186.6)  130.3 (116.5 to 148.3)
+scan_clk    752.9 (684.5 to 873.5)  587.2 (518.0 to 663.1)  493.6 (415.6 to 564.4)
 ==========  ======================  ======================  ======================
 
 core_clk reaches 3,091 registers of the top and csi_clk 332. scan_clk
@@ -114,22 +114,22 @@ section 3.3).
 ======================  ======================  ======================  ======================
 Path                    SS (ps)                 TT (ps)                 FF (ps)
 ======================  ======================  ======================  ======================
-top to partition pins   222.6 (192.1 to 249.7)  172.6 (154.9 to 198.8)  145.0 (127.0 to 171.1)
-partition's own tree    217.1 (182.9 to 248.7)  166.0 (138.3 to 192.4)  138.6 (114.5 to 163.4)
+top to partition pins   234.9 (201.7 to 282.3)  183.6 (151.2 to 228.5)  155.6 (123.5 to 199.4)
+partition's own tree    219.4 (187.5 to 251.2)  167.7 (141.4 to 194.1)  140.1 (117.1 to 166.7)
 ======================  ======================  ======================  ======================
 
 Across both levels, the late arrival of core_clk at all 24,087 register
 and SRAM clock pins (390 registers whose clock is held in the functional
 mode left out) is given in the table below, from the flat timing check
-of run r13 (``make flat-timing``), which times the top and its four
+of run r14 (``make flat-timing``), which times the top and its four
 partitions as one netlist. The skew limit is 100 ps.
 
 ======  ==============  ============  ==========
 Corner  Earliest (ps)   Latest (ps)   Skew (ps)
 ======  ==============  ============  ==========
-SS      410.1           490.9         80.8
-TT      322.5           398.9         76.4
-FF      266.8           349.1         82.3
+SS      431.2           509.2         78.0
+TT      323.5           412.0         88.4
+FF      265.8           361.8         96.0
 ======  ==============  ============  ==========
 
 3.3 Port budgets
@@ -166,7 +166,7 @@ for each rail, in two rows at y 29 and 79 um. The VDD array starts at x 25
 um and the VSS array at x 50 um, half a pitch further east. Each bump feeds
 the M9 straps of its rail under its footprint, along its whole length. The
 feed points are given in the table below (build/csm_top/3_pdn.sources of
-run r13, expanded by flow/power_sources.py into the sign-off
+run r14, expanded by flow/power_sources.py into the sign-off
 configuration's power sources).
 
 =====  =====  =============  ===========
@@ -186,7 +186,7 @@ budget.
 
 The power at the bench's workload (test=workload, functional mode, TT) and
 the static IR drop are given in the table below, from the sign-off reports
-of run r13. The top's drop is measured from the bump feed points to the
+of run r14. The top's drop is measured from the bump feed points to the
 partition pins and the top's cells, and the partition's from its M6 supply
 pins to its cells. The 3% allowed on each rail is split as 2.5% at the top
 and 0.5% in each partition, and the two levels' drops add, since a
@@ -195,16 +195,17 @@ partition is fed at its pins.
 =========  ==========  ======================  ======================  ======
 Level      Power (mW)  Drop VDD                Drop VSS                Limit
 =========  ==========  ======================  ======================  ======
-csm_top    201.7       1.86% (13 mV)           2.12% (14.8 mV)         2.5%
-csm_part   44.72       0.37% (2.58 mV)         0.32% (2.24 mV)         0.5%
+csm_top    201.7       1.86% (13.0 mV)         2.12% (14.8 mV)         2.5%
+csm_part   44.72       0.33% (2.29 mV)         0.35% (2.42 mV)         0.5%
 =========  ==========  ======================  ======================  ======
 
-Added, the two levels drop 2.23% on VDD and 2.44% on VSS, within the 3%.
-The worst VDD drop of the top lies at u_part2 and the worst VSS drop at
-the crossing buffer u_cdc_buffer.u_buffer0, and those of the partition
-at the SRAM clock buffer of u_bank2. The top's power counts each of the
-four partitions at the 44.72 mW of the partition's own run, so the top's
-own logic and crossing buffers draw about 22.9 mW.
+Added, the two levels drop 2.19% on VDD (15.3 mV) and 2.46% on VSS
+(17.2 mV), within the 3%. The worst VDD drop of the top lies at u_part2 and
+the worst VSS drop at the crossing buffer u_cdc_buffer.u_buffer0. Both
+worst drops of the partition lie at the SRAM clock buffer of u_bank2. The
+top's power counts each of the four partitions at the 44.72 mW of the
+partition's own run, so the top's own logic and crossing buffers draw
+about 22.9 mW.
 
 The analysis counts 4 mW for each fakeram_256x64 and 2.5 mW for each
 fakeram7_128x64 and fakeregfile_128x64, 79 mW in an instance of csm_top.
@@ -253,7 +254,7 @@ the functional mode holds it at 0. In shift mode the test ports are timed
 against scan_clk with half its period as budget.
 
 The block has 48 chains, given in the table below with their lengths in
-run r13. Chains 10g to 10g+9 run through u_part<g>.
+run r14. Chains 10g to 10g+9 run through u_part<g>.
 
 =========  ===================  ==========  ===================================  =================
 Chains     Logic                Clock       Flops in a chain                     Flops
@@ -267,9 +268,20 @@ Chains     Logic                Clock       Flops in a chain                    
 A full load of the longest chain (535 flops) takes 5.35 us at 100 MHz. The
 SRAM macros, the flops of the two reset synchronizers and the four
 weight-port mask registers are not on the chains, so scan does not test
-the memories. The test-mode operation has been simulated on the RTL only.
-In run r13 ``make scan-shift`` shifted patterns unchanged through the 10
-chains of the final partition and the 8 chains of the final top.
+the memories. In run r14 ``make scan-shift`` shifted patterns unchanged
+through the 10 chains of the final partition and the 8 chains of the final
+top.
+
+Functional traffic in test mode has been simulated on the final netlists
+of run r14. The top bench's test reset_core ends with test_mode at 1 and
+scan_en at 0, so that both clock domains run on scan_clk while requests
+and weight packets pass. ``make testmode-netlist`` builds the bench with
+Verilator on the netlists in place of the RTL, at the partition level with
+the partition's netlist in the top's RTL and at the top level with both
+netlists. It was run after ``make signoff`` and passed at both levels.
+Each build takes 16 to 17 minutes at one thread, and the test runs in
+about 2 seconds. The cells have no delays, so timing in test mode is left
+to static timing.
 
 8 Hand-off views
 ================
@@ -277,8 +289,10 @@ chains of the final partition and the 8 chains of the final top.
 ``make views`` writes the hand-off views of both levels from their final
 databases into build/views/csm_top/ and build/views/csm_part/, the
 partition first. The final databases must come from ``make final ECO=1``.
-The views of csm_top are given in the table below. Those of the partition
-have the same form, named csm_partition.
+``make signoff`` runs it after both sign-offs, and the views of run r14
+were built that way. Their check (views.rpt) passed 12 of 12 views at each
+level. The views of csm_top are given in the table below. Those of the
+partition have the same form, named csm_partition.
 
 ===========================  =========================================  ===========
 File                         View                                       Corners
@@ -308,45 +322,43 @@ is read once for each instance.
 9 Sign-off status
 =================
 
-Neither level is signed off. Both verdicts of run r13 read SIGNOFF FAIL,
-yet every timing, clock and electrical item passed on its own figures.
-The failed checks fail on their rows in signoff/pending, because sign-off fails a pending
-row under which nothing fails any more: csm_part:slack:hold/*/* and
-csm_part:electrical:slew/* at the partition, and csm_top:slack:hold/*/FF,
-csm_top:clocks:port_skew/func/* and csm_top:electrical:slew/* at the top.
-These rows have since been removed. The top's levels check stays open
-while the partition's verdict is FAIL.
-The results are given in the table below.
+Both sign-off verdicts of run r14 read SIGNOFF PASS, with 27 checks passed
+at csm_part and 28 at csm_top. The block is still not signed off, because
+``make signoff`` also runs the project's own checks on the final layouts,
+and 3 of its 23 steps failed: the flat timing check and the RC correlation
+at both levels. The results are given in the table below.
 
 =====================  ===============================================  ===========
-Check                  Run r13                                          Verdict
+Check                  Run r14                                          Verdict
 =====================  ===============================================  ===========
-csm_part sign-off      25 passed; setup +17.3 ps (SS), hold +6.6 ps     FAIL, stale
-                       (FF), no slew over 150 ps (worst 135.4 ps), IR   rows only
-                       drop 0.37%, 44.72 mW
-csm_top sign-off       24 passed; setup +1.2 ps (SS), hold +5.7 ps      FAIL, stale
-                       (FF), port skew 34.9 ps at FF (limit 45.2 ps),   rows only
-                       no slew over 150 ps (worst 138.8 ps), IR drop
+csm_part sign-off      27 passed; setup +23.6 ps (SS), hold +7.0 ps     PASS
+                       (FF), no slew over 150 ps (worst 141.7 ps), IR
+                       drop 0.35%, 44.72 mW
+csm_top sign-off       28 passed; setup +1.4 ps (SS), hold +7.4 ps      PASS
+                       (FF), port skew 44.0 ps at FF (limit 45.2 ps),
+                       no slew over 150 ps (worst 149.3 ps), IR drop
                        2.12%, 201.7 mW
-csm_top levels         follows the partition's verdict                  OPEN
+csm_top levels         follows the partition's verdict                  PASS
+hand-off views         12 of 12 at each level                           PASS
 scan shift             10 and 8 chains of the final layouts             PASS
 four-state reset       1,033 cycles                                     PASS
 endpoint check         no endpoint that met its global-route margin     PASS
                        fails sign-off, at either level
-flat timing            functional setup -14.1 ps at SS on 5 endpoints   FAIL
-                       (4 in u_part3's egress, a clock-gate enable in
-                       u_part0); functional hold +5.7 ps and shift
-                       hold +1.7 ps at FF; skew as in section 3.2
-RC correlation         R within 10% of OpenRCX for 29.6% (part) and     FAIL
-                       36.3% (top) of nets over 20 um, C for 64.3% and
-                       36.2%, against 90%
-SLVT share             4.88% (part), 12.04% (top), limit 25%            PASS
-utilization            47.46% placed, 51.42% final (part)               PASS
+flat timing            shift hold -5.1 ps at FF on 8 endpoints in       FAIL
+                       u_part0; functional setup +1.4 ps at SS and
+                       hold +7.0 ps at FF; skew as in section 3.2
+RC correlation         R within 10% of OpenRCX for 100% of nets over    FAIL
+                       20 um at both levels, C for 66.2% (part) and
+                       68.8% (top), against 90%
+SLVT share             5.33% (part), 12.76% (top), limit 25%            PASS
+utilization            47.53% placed, 49.59% final (part)               PASS
 =====================  ===============================================  ===========
 
-The open items are therefore the flat functional setup at SS, which
-neither level's own sign-off sees, the RC correlation at both levels, and
-the cell counts over plan that signoff/pending records (36,139 placed
-cells in the partition and 22,954 of the top's own in run r13, against
-about 26,000 and 12,000 planned). The views of section 8 were not built by
-run r13.
+The worst flat endpoint is u_part0/u_egress.skid_count[1], reached from the
+input wgt0_credit. The top's own sign-off reads the partition through its
+timing view, and its worst shift-mode hold slack at FF is +7.4 ps, so
+neither level's sign-off sees the miss. The open items are therefore this
+shift-mode hold, the C correlation at both levels, and the cell counts over
+plan (36,207 placed cells in the partition and 22,954 of the top's own in
+run r14, against about 26,000 and 12,000 planned). Each is recorded in
+signoff/pending.

@@ -102,7 +102,7 @@ u_part0, from input wgt0_credit and from scan hops near it::
 The port's budget counts from the register nearest the mean, which lies in
 u_part3 (444.5 ps at FF), while u_part0's register is clocked at 537.8 ps.
 The top's own sign-off, which reads the partition through its timing view,
-passes the same endpoint at +7.4 ps. The likely cause, not yet shown, is
+passes these endpoints; its worst shift-mode hold at FF is +7.4 ps, on another endpoint. The likely cause, not yet shown, is
 that the view carries the partition's insertion of about 155 ps without
 the 5% OCV that flat timing applies to it.
 
@@ -113,5 +113,7 @@ RC correlation misses its goal on C at both levels (66.2% and 68.8% against
 =========================
 
 The test-mode run of the top bench was simulated on r14's final netlists
-after the run (``make testmode-netlist``, at one thread). It is not part of
+after the run (``make testmode-netlist``, at one thread) and passed at both
+levels, the partition's netlist inside the top's RTL and the top's netlist
+around four copies of it (builds of 16 and 17 minutes). It is not part of
 ``make signoff``.

@@ -32,9 +32,9 @@ stage.
 
 The block is **not signed off**, because two of the project's own checks
 fail. Flat timing across both levels misses shift-mode hold at FF by 5.1 ps
-on 8 endpoints in u_part0, which the top's sign-off through the partition's
-timing view passes at +7.4 ps. RC correlation meets its goal for R (100%)
-but not for C (66.2% in the partition, 68.8% at the top, against 90% of
+on 8 endpoints in u_part0, which the top's sign-off through the
+partition's timing view passes (its worst shift-mode hold is +7.4 ps, on
+another endpoint). RC correlation meets its goal for R (100%) but not for C (66.2% in the partition, 68.8% at the top, against 90% of
 nets), after three fits; the error follows the coupling density around a
 net, which a value per layer cannot follow. Both stand in `signoff/pending`
 with their causes. The test-mode run of the top bench passes on r14's final
@@ -96,8 +96,9 @@ Known weaknesses of the verification:
   to r14 routed with none, so that handover has been exercised only by the
   flow self-test's report cases and by r11's ECO stage, which cleared one.
 * Flat timing reads the partition with the flow's OpenRCX parasitics, as
-  `make signoff` runs it. A passing partition sign-off now keeps its own
-  SPEF, which `FLAT_BLOCK_SPEF` can name.
+  `make signoff` runs it. A passing partition sign-off keeps its own SPEF,
+  and flat timing on r14 with `FLAT_BLOCK_SPEF` naming it, run after
+  `make signoff`, gave the same figures to 0.1 ps.
 * The top keeps the set-up's placement wire values rather than its fitted
   ones, because its global placement diverged (GPL-0305) with a fitted
   value in a trial; its layer values are fitted.
