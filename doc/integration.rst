@@ -354,10 +354,14 @@ SLVT share             5.33% (part), 12.76% (top), limit 25%            PASS
 utilization            47.53% placed, 49.59% final (part)               PASS
 =====================  ===============================================  ===========
 
-The worst flat endpoint is u_part0/u_egress.skid_count[1], reached from the
-input wgt0_credit. The top's own sign-off reads the partition through its
-timing view, and its worst shift-mode hold slack at FF is +7.4 ps, so
-neither level's sign-off sees the miss. The open items are therefore this
+The 8 flat endpoints lie on paths from input ports (wgt0_credit, and
+scan_in[0] to [5] into the first flops of u_part0's chains), and the worst is
+u_part0/u_egress.skid_count[1]. A port's shift-mode budget counts from the
+register nearest the mean arrival. The top's own sign-off takes that mean
+over the top's registers (u_packer.op_data[51]) and reads +20.0 ps at
+u_part0/wgt_credit, while flat timing takes it over both levels and counts
+from u_part3/u_request.row_oldest[190], clocked 93 ps before u_part0's
+register at FF. The open items are therefore this
 shift-mode hold, the C correlation at both levels, and the cell counts over
 plan (36,207 placed cells in the partition and 22,954 of the top's own in
 run r14, against about 26,000 and 12,000 planned). Each is recorded in

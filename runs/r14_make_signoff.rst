@@ -95,16 +95,20 @@ hold swap.
 ==========
 
 Flat timing misses shift-mode hold at FF by 5.1 ps on 8 endpoints, all in
-u_part0, from input wgt0_credit and from scan hops near it::
+u_part0 and all on paths from input ports (wgt0_credit, and scan_in[0] to
+[5] into the first flops of u_part0's chains)::
 
     u_part0/u_egress.skid_count[1]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)  553.88  548.78   -5.09 (VIOLATED)
 
-The port's budget counts from the register nearest the mean, which lies in
-u_part3 (444.5 ps at FF), while u_part0's register is clocked at 537.8 ps.
-The top's own sign-off, which reads the partition through its timing view,
-passes these endpoints; its worst shift-mode hold at FF is +7.4 ps, on another endpoint. The likely cause, not yet shown, is
-that the view carries the partition's insertion of about 155 ps without
-the 5% OCV that flat timing applies to it.
+The port's shift-mode budget counts from the register nearest the mean
+arrival. Flat timing takes the mean over both levels' registers and picks
+u_part3/u_request.row_oldest[190] (444.5 ps at FF), while u_part0's
+register is clocked at 537.8 ps. The top's own sign-off takes the mean over
+the top's registers, picks u_packer.op_data[51] (its effective SDC), and
+reads +20.0 ps at u_part0/wgt_credit. The miss thus comes from where the
+two count the budget from, and only flat timing sees the 93 ps between the
+two partitions' registers. The same run with sign-off's partition SPEF in
+place of the flow's gave the same figures to 0.1 ps.
 
 RC correlation misses its goal on C at both levels (66.2% and 68.8% against
 90%). R passes at both levels now that every stage reads the fitted values.

@@ -32,9 +32,9 @@ stage.
 
 The block is **not signed off**, because two of the project's own checks
 fail. Flat timing across both levels misses shift-mode hold at FF by 5.1 ps
-on 8 endpoints in u_part0, which the top's sign-off through the
-partition's timing view passes (its worst shift-mode hold is +7.4 ps, on
-another endpoint). RC correlation meets its goal for R (100%) but not for C (66.2% in the partition, 68.8% at the top, against 90% of
+on 8 endpoints in u_part0, on paths from input ports, which the top's
+sign-off passes; the two count the port's budget from
+different registers (signoff/pending). RC correlation meets its goal for R (100%) but not for C (66.2% in the partition, 68.8% at the top, against 90% of
 nets), after three fits; the error follows the coupling density around a
 net, which a value per layer cannot follow. Both stand in `signoff/pending`
 with their causes. The test-mode run of the top bench passes on r14's final
