@@ -12,9 +12,7 @@ FLAT    := $(REPORTS)/flat
 # ============================================================================
 
 # Both levels as sign-off exported and extracted them, or with FLAT_FROM=flow
-# as the flow wrote them. A % in a SPEF name stands for the corner. The
-# partition's parasitics are the flow's OpenRCX ones in either case, because
-# its passing sign-off run keeps no SPEF.
+# as the flow wrote them. A % in a SPEF name stands for the corner.
 FLAT_FROM ?= signoff
 ifeq ($(FLAT_FROM),flow)
 FLAT_TOP_NETLIST   ?= $(BUILD)/csm_top/6_final.v
@@ -25,7 +23,7 @@ else
 FLAT_TOP_NETLIST   ?= $(BUILD)/signoff/csm_top/layout/final.v
 FLAT_TOP_SPEF      ?= $(BUILD)/signoff/csm_top/parasitics/%.spef
 FLAT_BLOCK_NETLIST ?= $(BUILD)/signoff/csm_part/layout/final.v
-FLAT_BLOCK_SPEF    ?= $(BUILD)/csm_part/6_final.%.spef
+FLAT_BLOCK_SPEF    ?= $(BUILD)/signoff/csm_part/parasitics/%.spef
 endif
 
 # One sta session for each mode and corner, as sign-off times them. The TT

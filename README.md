@@ -95,10 +95,10 @@ Known weaknesses of the verification:
 * A router marker left by the route stage is handed to the ECO stage; r12
   to r14 routed with none, so that handover has been exercised only by the
   flow self-test's report cases and by r11's ECO stage, which cleared one.
-* Flat timing reads the partition with the flow's OpenRCX parasitics, as
-  `make signoff` runs it. A passing partition sign-off keeps its own SPEF,
-  and flat timing on r14 with `FLAT_BLOCK_SPEF` naming it, run after
-  `make signoff`, gave the same figures to 0.1 ps.
+* In run r14, flat timing read the partition with the flow's OpenRCX
+  parasitics. It now reads sign-off's own SPEF of the partition, which a
+  passing sign-off keeps; run so on r14 after `make signoff`, it gave the
+  same figures to 0.1 ps.
 * The top keeps the set-up's placement wire values rather than its fitted
   ones, because its global placement diverged (GPL-0305) with a fitted
   value in a trial; its layer values are fitted.
