@@ -18,9 +18,10 @@ This is release 1.0 of MEKBUDA-CSM. Its figures come from run r14 (record
 clean checkout of commit be526c2, which built both levels from synthesis to
 GDS, signed off each with `--record`, ran the project's checks and wrote the
 hand-off views, with no stage run by hand (1 h 56 min). The commits after
-be526c2 change the views' stage inputs, their self-test, a label of the
-margin report, the documents and the run records; they change no layout
-stage.
+be526c2 change the views' stage inputs and self-test, a label of the margin
+report, the partition parasitics that flat timing reads (sign-off's own,
+which gave r14's figures to 0.1 ps), the test-mode target, the documents
+and the run records; they change no layout stage.
 
 * csm_part: `SIGNOFF PASS`, 27 checks pass. Setup +23.6 ps at SS, hold
   +7.0 ps at FF, IR drop 0.35%, 44.72 mW at the workload.
