@@ -104,7 +104,15 @@ Known weaknesses of the verification:
   ones, because its global placement diverged (GPL-0305) with a fitted
   value in a trial; its layer values are fitted.
 * The test-mode run on the final netlists (`make testmode-netlist`, about
-  16 minutes a level at one thread) runs outside `make signoff`.
+  16 minutes a level at one thread) runs outside `make signoff`. It uses the
+  project's own models of the kit's flip-flops, latches and clock gates
+  (tests/testmode/seq_cells.sv), compared with the kit's on 40,000 random
+  steps at every run, because Verilator runs the kit's flop tables as
+  combinational processes. It cannot see a clock multiplexer stuck on the
+  functional clock: the bench drives core_clk and csi_clk edge for edge
+  with scan_clk in test mode, and a netlist with both selects tied to the
+  functional clock still passed. The partition's bench has no test-mode
+  test, since test_mode has no load in the partition.
 
 ## RTL freeze
 
