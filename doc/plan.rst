@@ -636,7 +636,8 @@ reference.
      - not checked (the scan clock's 10 ns period)
      - csm_top: 10 ps; 40 ps on paths into ports or partitions, or
        between the trees of different clock multiplexers; 60 ps on paths
-       from input ports. csm_part: 0 ps
+       from input ports into the csi tree or into a partition. csm_part:
+       0 ps
      - The earlier stages time the functional mode only. In shift mode the
        scan clock passes both clock multiplexers and the ports count from
        the register nearest the mean over all registers, so paths across
@@ -647,7 +648,16 @@ reference.
        drift little and keep 10 ps. The
        ingress inputs read 42 ps worse at sign-off than at this stage
        (run r10), since the register nearest the mean then lay on an
-       earlier branch of the core tree, so inputs keep 60 ps. The stage
+       earlier branch of the core tree, so inputs keep 60 ps. Inputs into
+       a partition keep 60 ps as well: flat timing counts their budget
+       from the register nearest the mean over both levels, 16 ps earlier
+       at FF than the mean of the top's own registers, and the routed
+       trunk to u_part0 reached its clock pin about 40 ps after the other
+       partitions' at SS, though the tree had balanced them; at 40 ps,
+       wgt0_credit and scan_in[0] to [5] into u_part0 read +20.0 ps at
+       the top's sign-off and -5.1 ps in flat timing at FF (run r14), and
+       at 60 ps +2.1 ps in flat timing (run r15, on r14's tree). The
+       stage
        reads the clock gates without the scan-enable condition on their
        clock arcs, as sign-off does, or the registers behind them go
        untimed in shift mode. The functional setup and hold that the new

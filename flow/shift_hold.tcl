@@ -103,6 +103,17 @@ set block [ord::get_db_block]
 #
 # With 30 ps of cross margin, input wgt3_credit into u_part3 still read
 # -2.4 ps at sign-off at FF (r12, 2 endpoints), so the cross margin is 40.
+#
+# Paths from an input port into a partition keep the port margin too. Flat
+# timing counts their budget from the register nearest the mean over both
+# levels, which at FF lies 16 ps earlier than the mean of the top's own
+# registers, and the routed trunk to u_part0 reached its clock pin some
+# 40 ps later than the others, though the tree had balanced them here. At
+# 40 ps of margin here, wgt0_credit and scan_in[0] to [5] into u_part0 read
+# +20.0 ps at the top's sign-off and -5.1 ps in flat timing at FF (r14). At
+# the port margin, on r14's tree, one more buffer took the worst of them to
+# +2.1 ps in flat timing (r15): the repair stops once this stage's estimate
+# reads 60 ps, and the path lost 58 ps from here to flat timing.
 if {$level eq "csm_top"} {
   set base_margin  10
   set cross_margin 40
@@ -149,6 +160,14 @@ proc reset_hold_to {pins} {
     error "reset_hold_to: pins not found"
   }
   sta::reset_path_cmd NULL {} $to min
+}
+
+# Whether a pin lies on a hardened partition
+set block_module [expr {[info exists partition_settings] ? [$partition_settings eval set top_module] : ""}]
+proc on_partition {pin} {
+  if {![string match */* [get_full_name $pin]]} { return 0 }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  expr {[[$inst getMaster] getName] eq $::block_module}
 }
 
 # Register clock pin of an endpoint or a startpoint pin, or "" for a port.
@@ -206,7 +225,7 @@ if {$repair && min($ss_before, $ff_before) < $top_margin} {
   repair_timing -hold -hold_margin $base_margin
 
   # Endpoints of paths from a port into a tree behind the scan delay chain
-  # under the port margin; of other paths from a port or another tree, or
+  # or into a partition under the port margin; of other paths from a port or another tree, or
   # into a port or a partition, under the cross margin.
   set ports [dict create]
   set cross [dict create]
@@ -220,7 +239,7 @@ if {$repair && min($ss_before, $ff_before) < $top_margin} {
       set name  [get_full_name $end]
       set end_root   [register_root $end]
       set start_root [register_root $begin]
-      if {$start_root eq "" && $end_root in $delayed_roots && $slack < $port_margin} {
+      if {$start_root eq "" && ($end_root in $delayed_roots || [on_partition $end]) && $slack < $port_margin} {
         dict set ports $name $end
       } elseif {($end_root eq "" || $start_root eq "" || $start_root ne $end_root) && $slack < $cross_margin} {
         dict set cross $name $end
