@@ -15,7 +15,10 @@ stands between its channel estimator to the north and its precoder block to
 the south. Its ports, packets and registers are given in the MEKBUDA-CSM
 interface specification. Figures in this document come from run r14,
 ``make signoff`` from a clean checkout of commit be526c2, unless another
-run is named.
+run is named. The later closing run r16 (commit 6f938e4) built the same
+partition, byte for byte in its netlist, and a top that differs only in
+some shift-mode hold buffers and threshold swaps; its skew and sign-off
+status are given in sections 3.2 and 9.
 
 The block is built in two levels, given in the table below. The outline is
 fixed at RTL freeze and is derived in the MEKBUDA-CSM plan, section 8.2.
@@ -121,16 +124,21 @@ partition's own tree    219.4 (187.5 to 251.2)  167.7 (141.4 to 194.1)  140.1 (1
 Across both levels, the late arrival of core_clk at all 24,087 register
 and SRAM clock pins (390 registers whose clock is held in the functional
 mode left out) is given in the table below, from the flat timing check
-of run r14 (``make flat-timing``), which times the top and its four
+of run r16 (``make flat-timing``), which times the top and its four
 partitions as one netlist. The skew limit is 100 ps.
 
 ======  ==============  ============  ==========
 Corner  Earliest (ps)   Latest (ps)   Skew (ps)
 ======  ==============  ============  ==========
-SS      431.2           509.2         78.0
-TT      323.5           412.0         88.4
-FF      265.8           361.8         96.0
+SS      431.5           508.5         76.9
+TT      324.1           406.6         82.5
+FF      266.4           356.7         90.4
 ======  ==============  ============  ==========
+
+The four partitions are not clocked alike. The trunk to u_part0 is routed
+partly on M4 and the others on M6, so u_part0's registers are clocked
+about 40 ps (SS) and 55 ps (FF) after those of u_part1 and u_part2 (runs
+r15 and r16).
 
 3.3 Port budgets
 ----------------
@@ -322,47 +330,41 @@ is read once for each instance.
 9 Sign-off status
 =================
 
-Both sign-off verdicts of run r14 read SIGNOFF PASS, with 27 checks passed
+Both sign-off verdicts of run r16 read SIGNOFF PASS, with 27 checks passed
 at csm_part and 28 at csm_top. The block is still not signed off, because
 ``make signoff`` also runs the project's own checks on the final layouts,
-and 3 of its 23 steps failed: the flat timing check and the RC correlation
-at both levels. The results are given in the table below.
+and 2 of its 23 steps failed: the RC correlation at both levels. The
+results are given in the table below.
 
 =====================  ===============================================  ===========
-Check                  Run r14                                          Verdict
+Check                  Run r16                                          Verdict
 =====================  ===============================================  ===========
 csm_part sign-off      27 passed; setup +23.6 ps (SS), hold +7.0 ps     PASS
                        (FF), no slew over 150 ps (worst 141.7 ps), IR
                        drop 0.35%, 44.72 mW
-csm_top sign-off       28 passed; setup +1.4 ps (SS), hold +7.4 ps      PASS
-                       (FF), port skew 44.0 ps at FF (limit 45.2 ps),
-                       no slew over 150 ps (worst 149.3 ps), IR drop
-                       2.12%, 201.7 mW
+csm_top sign-off       28 passed; setup +5.1 ps (SS), hold +7.3 ps      PASS
+                       (FF) and +2.6 ps in shift mode (SS), port skew
+                       41.5 ps at FF (limit 45.2 ps), no slew over
+                       150 ps (worst 148.8 ps), IR drop 2.12%, 201.7 mW
 csm_top levels         follows the partition's verdict                  PASS
 hand-off views         12 of 12 at each level                           PASS
 scan shift             10 and 8 chains of the final layouts             PASS
 four-state reset       1,033 cycles                                     PASS
 endpoint check         no endpoint that met its global-route margin     PASS
                        fails sign-off, at either level
-flat timing            shift hold -5.1 ps at FF on 8 endpoints in       FAIL
-                       u_part0; functional setup +1.4 ps at SS and
-                       hold +7.0 ps at FF; skew as in section 3.2
+flat timing            functional setup +4.2 ps at SS and hold +7.0 ps  PASS
+                       at FF, shift-mode hold +2.1 ps at FF; skew as
+                       in section 3.2
 RC correlation         R within 10% of OpenRCX for 100% of nets over    FAIL
                        20 um at both levels, C for 66.2% (part) and
                        68.8% (top), against 90%
-SLVT share             5.33% (part), 12.76% (top), limit 25%            PASS
+SLVT share             5.33% (part), 12.72% (top), limit 25%            PASS
 utilization            47.53% placed, 49.59% final (part)               PASS
 =====================  ===============================================  ===========
 
-The 8 flat endpoints lie on paths from input ports (wgt0_credit, and
-scan_in[0] to [5] into the first flops of u_part0's chains), and the worst is
-u_part0/u_egress.skid_count[1]. A port's shift-mode budget counts from the
-register nearest the mean arrival. The top's own sign-off takes that mean
-over the top's registers (u_packer.op_data[51]) and reads +20.0 ps at
-u_part0/wgt_credit, while flat timing takes it over both levels and counts
-from u_part3/u_request.row_oldest[190], clocked 93 ps before u_part0's
-register at FF. The open items are therefore this
-shift-mode hold, the C correlation at both levels, and the cell counts over
-plan (36,207 placed cells in the partition and 22,954 of the top's own in
-run r14, against about 26,000 and 12,000 planned). Each is recorded in
+The flat shift-mode hold has little to spare. Its worst path runs from
+wgt0_credit into u_part0, whose registers are clocked late (section 3.2).
+The open items are the C correlation at both levels and the cell counts
+over plan (36,207 placed cells in the partition and 22,954 of the top's own
+in run r16, against about 26,000 and 12,000 planned). Each is recorded in
 signoff/pending.

@@ -49,6 +49,9 @@ r14    be526c2     csm_top   glob. route  +16.4      0         +12.0   0        
 r14    be526c2     csm_top   sign-off     +1.4       0         +7.4    0         0      26,241    3,604 / 78,114
 r15    6f938e4§    csm_top   glob. route  +16.4      0         +12.0   0         n/r    n/r       n/r
 r15    6f938e4§    csm_top   sign-off     +5.1       0         +2.6    0         0      26,260    3,606 / 78,114
+r16    6f938e4     csm_part  sign-off     +23.6      0         +7.0    0         0      38,220    5,396 / 14,475
+r16    6f938e4     csm_top   glob. route  +16.4      0         +12.0   0         n/r    n/r       n/r
+r16    6f938e4     csm_top   sign-off     +5.1       0         +2.6    0         0      26,260    3,606 / 78,114
 =====  ==========  ========  ===========  =========  ========  ======  ========  =====  ========  ========================
 
 n/r: not reached by the run. +: the RTL of that commit with the back-end
@@ -64,6 +67,7 @@ functional setup and hold met sign-off at every corner. Run r12 is one
 the worst of both modes at FF. § the top rebuilt from r14's tree with the
 shift-mode stage of that commit, on r14's partition (record r15, trial A);
 its hold is the worst of both modes (shift mode at SS).
+Run r16's top hold is likewise the worst of both modes (shift mode at SS).
 
 2 Records
 =========
@@ -82,10 +86,11 @@ its hold is the worst of both modes (shift mode at SS).
 * r13_make_signoff.rst: make signoff with split clock nets and the top's repair aims; every limit met at both levels, only flat setup and RC correlation open.
 * r14_make_signoff.rst: the closing make signoff, SIGNOFF PASS at both levels, views built; open: flat shift hold and RC correlation.
 * r14_reports.rst: excerpts of r14's RC correlation, margin and hold-buffer reports.
+* r16_make_signoff.rst: the closing make signoff, SIGNOFF PASS at both levels and flat timing met; open: RC correlation on C.
 * r15_trials.rst: two trials on r14's tree against the flat shift-mode hold miss: a port margin for inputs into a partition (taken), and the top's clock nets on M5 to M7 (not taken).
 * r10_top_shift_taps.rst: the top rebuilt with register arrays mapped word by word, shift-mode hold repair, repeated port taps and threshold swaps in its ECO stage.
 
-runs/signoff.csv holds the main figures of both levels' r14 sign-off. It is written by ``signoff run NAME.toml --record``
+runs/signoff.csv holds the main figures of both levels' r16 sign-off. It is written by ``signoff run NAME.toml --record``
 and is not edited by hand. The r09 sign-off row gives the worst hold of
 either mode (shift mode at FF); its functional hold is -5.4 ps. Run r10's
 sign-off was made without --record, so its record check failed on the

@@ -9,62 +9,61 @@ subbands. The block is built on the ASAP7 kit in two levels: a partition
 (csm_part, module csm_partition) hardened once and placed four times, and the
 top (csm_top), closed at core_clk 1,105.92 MHz.
 
-![csm_top routed, run r14](runs/r14_csm_top_final.png)
+![csm_top routed, run r16](runs/r16_csm_top_final.png)
 
-## Release 1.0
+## Release 1.0 and run r16
 
-This is release 1.0 of MEKBUDA-CSM. Its figures come from run r14 (record
-`runs/r14_make_signoff.rst`): one `RECORD=1 make signoff THREADS=13` from a
-clean checkout of commit be526c2, which built both levels from synthesis to
-GDS, signed off each with `--record`, ran the project's checks and wrote the
-hand-off views, with no stage run by hand (1 h 56 min). The commits after
-be526c2 change the views' stage inputs and self-test, a label of the margin
-report, the partition parasitics that flat timing reads (sign-off's own,
-which gave r14's figures to 0.1 ps), the test-mode target, the documents
-and the run records; they change no layout stage.
+Release 1.0 (tag v1.0) came from run r14. The figures below come from the
+later closing run r16 (record `runs/r16_make_signoff.rst`): one
+`RECORD=1 make signoff THREADS=13` from a clean checkout of commit 6f938e4,
+which built both levels from synthesis to GDS, signed off each with
+`--record`, ran the project's checks and wrote the hand-off views, with no
+stage run by hand (2 h 04 min). The only layout change after r14 gives
+paths from an input port into a partition 60 ps of shift-mode hold margin
+(record `runs/r15_trials.rst`). The commits after 6f938e4 change only the
+documents and the run records.
 
 * csm_part: `SIGNOFF PASS`, 27 checks pass. Setup +23.6 ps at SS, hold
   +7.0 ps at FF, IR drop 0.35%, 44.72 mW at the workload.
-* csm_top: `SIGNOFF PASS`, 28 checks pass. Setup +1.4 ps at SS, hold
-  +7.4 ps at FF, IR drop 2.12%, 201.74 mW at the workload.
-* The project's checks: 20 steps of `flow/signoff.sh` pass (scan shift at
-  both levels, four-state reset, endpoint checks, SLVT share, utilization,
-  skew at the clock tree, margins, hand-off views) and 3 fail.
+* csm_top: `SIGNOFF PASS`, 28 checks pass. Setup +5.1 ps at SS, hold
+  +7.3 ps at FF and +2.6 ps in shift mode at SS, IR drop 2.12%, 201.74 mW
+  at the workload.
+* The project's checks: 21 steps of `flow/signoff.sh` pass (flat timing
+  across both levels, scan shift at both levels, four-state reset, endpoint
+  checks, SLVT share, utilization, skew at the clock tree, margins,
+  hand-off views) and 2 fail.
 
-The block is **not signed off**, because two of the project's own checks
-fail. Flat timing across both levels misses shift-mode hold at FF by 5.1 ps
-on 8 endpoints in u_part0, on paths from input ports, which the top's
-sign-off passes; the two count the port's budget from
-different registers (signoff/pending). RC correlation meets its goal for R (100%) but not for C (66.2% in the partition, 68.8% at the top, against 90% of
+The block is **not signed off**, because RC correlation, one of the
+project's own checks, fails at both levels. It meets its goal for R (100%)
+but not for C (66.2% in the partition, 68.8% at the top, against 90% of
 nets), after three fits; the error follows the coupling density around a
-net, which a value per layer cannot follow. Both stand in `signoff/pending`
-with their causes. The test-mode run of the top bench passes on r14's final
-netlists of both levels, run after `make signoff` (`make testmode-netlist`).
+net, which a value per layer cannot follow. It stands in `signoff/pending`
+with its cause, beside the cell counts over the plan's estimate.
 
-The specification's targets against the measured results of run r14 are
+The specification's targets against the measured results of run r16 are
 listed below.
 
 | Target                                   | Limit                | Measured                              | Source                  |
 |------------------------------------------|----------------------|---------------------------------------|-------------------------|
-| core_clk 1,105.92 MHz at SS, sign-off    | no violation         | partition +23.6 ps, top +1.4 ps       | r14 sign-off            |
-| Hold at FF, both modes, sign-off         | no violation         | partition +7.0 ps, top +7.4 ps        | r14 sign-off            |
-| core_clk at SS, placed WNS               | >= -45 ps (5%)       | partition +18.3 ps, top -34.1 ps      | r14 placement           |
-| Request to first weight, no contention   | <= 23 cycles         | 20 cycles                             | r14 bench, workload     |
-| Weights per 1,000 core cycles            | >= 7,800 of 8,000    | 8,000                                 | r14 bench, workload     |
-| Partition cells, as placed               | about 26,000         | 36,207 at KEPT 12, the smallest KEPT  | r14 placement           |
-| Top cells of its own, as placed          | about 12,000         | 22,954                                | r14 placement           |
-| Block cells, as placed                   | about 116,000        | 167,782 (4 x 36,207 + 22,954)         | r14 placement           |
-| SRAM macros                              | 22                   | 22                                    | r14                     |
-| Partition utilization                    | 46%                  | 46.1% as floorplanned, 47.53% without taps and halos; 49.59% final | r14, make utilization |
-| Outline                                  | about 6:1            | 688.28 x 114.75 um (6.0:1)            | r14, csm_top            |
-| Scan chains, shifted clean               | <= 600 flops         | 535 (partition), 515 (top), both on final netlists | r14, make scan-shift |
-| SLVT share                               | <= 25% of cells      | 5.33% (partition), 12.76% (top), final | r14, make slvt-share  |
-| Mutants caught                           | 26 of 30, 14 of 20   | part 30 and 20, top 29 and 18         | r14 sign-off            |
-| RTL coverage, lines and branches         | >= 90%               | part 100% and 99.5%, top 99.6% and 97.8% | r14 sign-off         |
-| core_clk skew                            | <= 100 ps            | across both levels 78.0 ps SS, 88.4 ps TT, 96.0 ps FF | r14, make flat-timing |
-| Static IR drop                           | 0.5% part, 2.5% top  | partition 0.35%, top 2.12%            | r14 sign-off            |
-| RC correlation                           | 10% for 90% of nets  | partition R 100%, C 66.2%; top R 100%, C 68.8% | r14, make rc-correlation |
-| Flat timing across both levels           | no violation         | setup +1.4 ps; hold +7.0 ps (functional), -5.1 ps (shift) | r14, make flat-timing |
+| core_clk 1,105.92 MHz at SS, sign-off    | no violation         | partition +23.6 ps, top +5.1 ps       | r16 sign-off            |
+| Hold at FF, both modes, sign-off         | no violation         | partition +7.0 ps, top +7.3 ps (shift mode at SS +2.6 ps) | r16 sign-off |
+| core_clk at SS, placed WNS               | >= -45 ps (5%)       | partition +18.3 ps, top -34.1 ps      | r16 placement           |
+| Request to first weight, no contention   | <= 23 cycles         | 20 cycles                             | r16 bench, workload     |
+| Weights per 1,000 core cycles            | >= 7,800 of 8,000    | 8,000                                 | r16 bench, workload     |
+| Partition cells, as placed               | about 26,000         | 36,207 at KEPT 12, the smallest KEPT  | r16 placement           |
+| Top cells of its own, as placed          | about 12,000         | 22,954                                | r16 placement           |
+| Block cells, as placed                   | about 116,000        | 167,782 (4 x 36,207 + 22,954)         | r16 placement           |
+| SRAM macros                              | 22                   | 22                                    | r16                     |
+| Partition utilization                    | 46%                  | 46.1% as floorplanned, 47.53% without taps and halos; 49.59% final | r16, make utilization |
+| Outline                                  | about 6:1            | 688.28 x 114.75 um (6.0:1)            | r16, csm_top            |
+| Scan chains, shifted clean               | <= 600 flops         | 535 (partition), 515 (top), both on final netlists | r16, make scan-shift |
+| SLVT share                               | <= 25% of cells      | 5.33% (partition), 12.72% (top), final | r16, make slvt-share  |
+| Mutants caught                           | 26 of 30, 14 of 20   | part 30 and 20, top 29 and 18         | r16 sign-off            |
+| RTL coverage, lines and branches         | >= 90%               | part 100% and 99.5%, top 99.6% and 97.8% | r16 sign-off         |
+| core_clk skew                            | <= 100 ps            | across both levels 76.9 ps SS, 82.5 ps TT, 90.4 ps FF | r16, make flat-timing |
+| Static IR drop                           | 0.5% part, 2.5% top  | partition 0.35%, top 2.12%            | r16 sign-off            |
+| RC correlation                           | 10% for 90% of nets  | partition R 100%, C 66.2%; top R 100%, C 68.8% | r16, make rc-correlation |
+| Flat timing across both levels           | no violation         | setup +4.2 ps; hold +7.0 ps (functional), +2.1 ps (shift) | r16, make flat-timing |
 
 KEPT, the number of kept entries and lanes per subband-layer, is 12, the
 smallest allowed, and the partition is still 39% above its estimated size;
@@ -85,21 +84,27 @@ Known weaknesses of the verification:
   Equivalence to the synthesized netlist and gate-level simulation pass at
   both levels.
 * Every stage estimates with layer values fitted to each level's own
-  OpenRCX extraction, yet the top lost 36 ps of setup from global route
-  (+16.4 ps) to the routed database (-19.5 ps) in run r14; the ECO stage's
-  100 threshold swaps recovered it, to +1.4 ps at sign-off.
+  OpenRCX extraction, yet the top lost 30 ps of setup from global route
+  (+16.4 ps) to the routed database (-13.1 ps) in run r16; the ECO stage's
+  68 threshold swaps recovered it, to +5.1 ps at sign-off.
+* The four partitions are not clocked alike. The router puts the top's
+  clock trunks on M4 or M6 as it finds room, and the tree stage estimates
+  every clock wire with M5's value, so the trunk to u_part0, partly on M4,
+  reaches its clock pin 40 to 58 ps after those of u_part1 and u_part2
+  (record r15), though the tree stage balanced them within 5.3 ps. Flat
+  shift-mode hold, whose worst path enters u_part0, passes with 2.1 ps to
+  spare, and the top's shift-mode hold with 2.6 ps (r16). Routing the
+  top's clock nets on M5 to M7 halved that spread in a trial, but broke
+  the port skew at FF, since the port registers' taps were planned with
+  the same M5 value (record r15, trial B).
 * The top's ECO stage repairs by threshold swaps only: an incremental
   detailed route of the top takes about 20 minutes an iteration over the
   whole die, and a trial that repaired the top's slews with new buffers
   left more slews (28 against 18) and worse hold (-4.2 ps) (record r12).
   Hold misses that a swap cannot mend would stay open there.
 * A router marker left by the route stage is handed to the ECO stage; r12
-  to r14 routed with none, so that handover has been exercised only by the
+  to r16 routed with none, so that handover has been exercised only by the
   flow self-test's report cases and by r11's ECO stage, which cleared one.
-* In run r14, flat timing read the partition with the flow's OpenRCX
-  parasitics. It now reads sign-off's own SPEF of the partition, which a
-  passing sign-off keeps; run so on r14 after `make signoff`, it gave the
-  same figures to 0.1 ps.
 * The top keeps the set-up's placement wire values rather than its fitted
   ones, because its global placement diverged (GPL-0305) with a fitted
   value in a trial; its layer values are fitted.
@@ -141,7 +146,7 @@ repository; `make tech` builds the technology set-up in `build/tech`.
 | `make place LEVEL=csm_part`     | synthesis, floorplan, power grid and placement of one level     |
 | `make place-all`                | both levels: partition, its abstract views, then the top        |
 | `make cts`, `route`, `final`, `eco` | clock tree, routing, final views and ECO of one level (the back end is still being brought up) |
-| `make signoff`                  | both levels to GDS, sign-off of each, the project's checks and the hand-off views (1 h 56 min at THREADS=13 in run r14; outside CI) |
+| `make signoff`                  | both levels to GDS, sign-off of each, the project's checks and the hand-off views (2 h 04 min at THREADS=13 in run r16; outside CI) |
 | `make views`                    | the hand-off views of both levels from their final databases, each opened by the tool that reads it |
 | `make flat-timing`, `endpoint-check`, `rc-correlation`, `slvt-share`, `utilization` | the project's own checks on final layouts |
 | `make stage-timing LEVEL=...`   | skew at SS, FF and TT of a stage's database (the clock tree by default) |
