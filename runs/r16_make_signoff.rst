@@ -110,11 +110,15 @@ after u_part1's and u_part2's (record r15). The top's shift-mode hold at sign-of
 from +7.4 ps (r14) to +2.6 ps at SS, on csi_data[57] into
 u_ingress.packet_kind[1].
 
-5 Not run
-=========
+5 After the run
+===============
 
 The test-mode run on the final netlists (``make testmode-netlist``) is not
 part of ``make signoff``. The partition's final netlist is byte for byte
-r14's, on which it passed. The top's differs from r14's in the buffers of
-the shift-mode stage and the threshold swaps of its ECO stage, and was run
-after the make (section 6).
+r14's, on which it passed, and was not run again alone. The top's differs
+from r14's in the buffers of the shift-mode stage and the threshold swaps of
+its ECO stage. ``make testmode-netlist LEVEL=csm_top`` ran on r16's final
+netlists of both levels after the make and passed::
+
+    testmode: 3180 scan_clk cycles in test mode, 0 with scan_en, 57 requests, 712 beats in, 1497 weight beats
+    testmode: PASS, csm_top, test reset_core on build/csm_part/6_final.v build/csm_top/6_final.v

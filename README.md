@@ -38,7 +38,9 @@ project's own checks, fails at both levels. It meets its goal for R (100%)
 but not for C (66.2% in the partition, 68.8% at the top, against 90% of
 nets), after three fits; the error follows the coupling density around a
 net, which a value per layer cannot follow. It stands in `signoff/pending`
-with its cause, beside the cell counts over the plan's estimate.
+with its cause, beside the cell counts over the plan's estimate. The
+test-mode run of the top bench passes on r16's final netlists of both
+levels, run after `make signoff` (`make testmode-netlist`).
 
 The specification's targets against the measured results of run r16 are
 listed below.
