@@ -766,9 +766,14 @@ reference.
        difference. At the top, sign-off read hold 5.8 ps worse than the
        flow's final views at an input port (run r08), so the top keeps 8 ps.
        The stage first swaps cells between threshold flavours, which moves
-       no wire; only the partition is then repaired with new cells and
-       routed again, since an incremental detailed route of the top takes
-       about 20 minutes an iteration (run r09). Nets with router markers
+       no wire. The partition is then repaired with new cells for every
+       kind of miss and routed again. The top repairs only hold that way,
+       with delay cells: an incremental detailed route of the top took
+       about 20 minutes an iteration and stopped on DRT-1231 after three
+       when setup and slew were repaired as well (run r09), while the hold
+       that the swaps leave at the top sits on scan hops from one
+       register's output straight into the next one's scan input, with no
+       cell to swap (record r20: +6.0 ps of 8). Nets with router markers
        left by the route stage are routed again at both levels. When the
        router stops on a pin without access, the nets of that pin's cell
        are freed, but not its clock net unless the pin is on it: a clock
