@@ -734,7 +734,8 @@ reference.
        partitions' at SS, though the tree had balanced them; at 40 ps,
        wgt0_credit and scan_in[0] to [5] into u_part0 read +20.0 ps at
        the top's sign-off and -5.1 ps in flat timing at FF (run r14), and
-       at 60 ps +2.1 ps in flat timing (run r15, on r14's tree). The
+       at 60 ps +2.1 ps in flat timing (run r15, on r14's tree). These
+       margins do not cover the spread between builds (section 12.1). The
        stage
        reads the clock gates without the scan-enable condition on their
        clock arcs, as sign-off does, or the registers behind them go
@@ -767,10 +768,11 @@ reference.
        flow's final views at an input port (run r08), so the top keeps 8 ps.
        The stage first swaps cells between threshold flavours, which moves
        no wire. The partition is then repaired with new cells for every
-       kind of miss and routed again. The top repairs only hold that way,
-       with delay cells: an incremental detailed route of the top took
-       about 20 minutes an iteration and stopped on DRT-1231 after three
-       when setup and slew were repaired as well (run r09), while the hold
+       kind of miss and routed again. The top repairs hold (with delay
+       cells), slew and capacitance that way, but not setup: an
+       incremental detailed route of the top took about 20 minutes an
+       iteration and stopped on DRT-1231 after three when setup and slew
+       were repaired on many cells (run r09), while the hold
        that the swaps leave at the top sits on scan hops from one
        register's output straight into the next one's scan input, with no
        cell to swap (record r20: +6.0 ps of 8). Nets with router markers
@@ -790,6 +792,59 @@ reference.
 
 Timing figures that involve an SRAM pin rest on typical-only views and
 remain estimates at each stage, sign-off included.
+
+12.1 Spread between builds
+--------------------------
+
+The top's build does not repeat byte for byte. Its detailed router routes
+other wires when the route stage runs again from the same database at the
+same thread count, and one of four placements from the same inputs turned
+one inverter the other way, after which every later database differed
+(record r20). The spread that this gives the figures a rebuild moves was
+measured on three routed tops (record r21): r19b and r20, whose
+placements differ in that inverter, and r20's route stage run again from
+r20's own shift-mode database at 12 threads. Sign-off's extraction
+throughout; flat timing as the project's flat check runs it.
+
+========================================  ==========  ==========  ==========  ========
+Figure                                    r19b        r20         r20, route  Spread
+                                                                  again
+========================================  ==========  ==========  ==========  ========
+top setup at SS                           +14.3 ps    +11.5 ps    +12.7 ps    2.8 ps
+top functional hold at FF                 +6.2 ps     +6.0 ps     +6.0 ps     0.2 ps
+top shift-mode hold at SS                 +12.3 ps    +5.2 ps     +5.4 ps     7.1 ps
+top shift-mode hold at FF                 +6.2 ps     +6.0 ps     +6.0 ps     0.2 ps
+port skew at FF                           19.2 ps     20.9 ps     19.8 ps     1.7 ps
+flat setup at SS                          +2.8 ps     +9.4 ps     +9.6 ps     6.8 ps
+flat hold at FF, both modes               +6.2 ps     +6.0 ps     +6.0 ps     0.2 ps
+skew across levels at FF                  58.1 ps     57.0 ps     56.5 ps     1.6 ps
+========================================  ==========  ==========  ==========  ========
+
+The route alone moved no figure by more than 1.2 ps, and the margins of
+the detailed route stage cover that: the ECO stage keeps 5 ps of setup
+and 8 ps of hold at the top, and now repairs the top's hold, slew and
+capacitance with new cells, so a rebuild whose route lands elsewhere is
+repaired to those margins. Port skew keeps 24 ps between the worst build
+and its limit.
+
+The larger spreads come with another clock tree and another route, and
+the margins do not cover them:
+
+* Shift-mode hold at SS: 7.1 ps on the path from the core tree's
+  drain_toggle[0] into the csi tree's first synchronizer stage, which the
+  shift-mode stage had met at 40 ps in both builds alike. A trial with the
+  cross margin at 48 ps (record r21, r21b) built another tree stage
+  result and route, and read -6.8 ps at SS on an input, csi_data[3] into
+  u_ingress.stage1_data[3], which keeps the port margin of 60 ps at that
+  stage. The shift-mode hold of inputs and of paths between trees at SS
+  thus moves by more than 7 ps from one build to the next, and the trial
+  was not taken.
+* Flat setup at SS: 6.8 ps on the readback valid from u_spine_stage into
+  the readback clock gate of u_part0, through a chain of 15 repeaters
+  whose route moves with the build. Flat timing reads that path 12.6 ps
+  worse than the top's own timing reads the partition pin (+15.4 against
+  +2.8 ps in r19b, +22.0 against +9.4 ps in r20). The worst build kept
+  +2.8 ps over the limit, under release 1.0's +4.2 ps.
 
 13 Status
 =========

@@ -210,13 +210,16 @@ puts [format "eco: after %d threshold swaps for setup and %d for hold, setup WNS
 
 # What the swaps leave is repaired with new and resized cells, whose nets
 # are routed again. The partition repairs every kind of miss. The top
-# repairs only hold, with delay cells on the few endpoints under its
-# margin: an incremental detailed route over the whole top took about
+# repairs hold, with delay cells on the few endpoints under its margin,
+# and slew and capacitance, but not setup: an incremental detailed route
+# over the whole top took about
 # 20 minutes an iteration and stopped on DRT-1231 after three when setup
 # and slew were repaired as well (run r09), while hold left under the
 # margin by the threshold swaps sits on scan hops from one register's
 # output straight into the next one's scan input, which have no cell to
-# swap (record r20: +6.0 ps at FF against 8).
+# swap (record r20: +6.0 ps at FF against 8). A routed top left one
+# slew miss at a repeater's input (record r21, r21b), which only new or
+# resized cells mend.
 set reroute [expr {$level ne "csm_top"}]
 set repaired [expr {$swaps_setup + $swaps_hold > 0}]
 set rerouted 0
@@ -224,7 +227,7 @@ set touched {}
 if {$reroute} {
   set fix_timing [expr {$setup_swapped < $setup_margin || $hold_swapped < $hold_margin || $slew_swapped || $cap_swapped}]
 } else {
-  set fix_timing [expr {$hold_swapped < $hold_margin}]
+  set fix_timing [expr {$hold_swapped < $hold_margin || $slew_swapped || $cap_swapped}]
 }
 
 # Markers that the detailed router of the route stage left stand in its
@@ -273,13 +276,11 @@ if {$fix_timing || $marker_nets ne {}} {
 
   # The resizer judges slew at the driver, and a long wire to an output
   # port adds 20 to 30 ps before the pin, so repair aims 20% under the limit.
-  if {$fix_timing && $reroute} {
-    if {$slew_before || $cap_before} {
-      repair_design -slew_margin 20
-    }
-    if {$setup_before < $setup_margin} {
-      repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-    }
+  if {$fix_timing && ($slew_before || $cap_before)} {
+    repair_design -slew_margin 20
+  }
+  if {$fix_timing && $reroute && $setup_before < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   }
   if {$fix_timing} {
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
@@ -497,7 +498,7 @@ puts $report [format "%-26s %10d" "route attempts" $route_attempts]
 puts $report [format "%-26s %10d" "swaps for setup" $swaps_setup]
 puts $report [format "%-26s %10d" "swaps for hold" $swaps_hold]
 puts $report [format "%-26s %10s" "rerouting repair" [expr {$rerouted ? "run" : "not needed"}]]
-puts $report [format "%-26s %10s" "repair kinds" [expr {$reroute ? "all" : "hold only"}]]
+puts $report [format "%-26s %10s" "repair kinds" [expr {$reroute ? "all" : "hold, slew"}]]
 puts $report [format "%-26s %10d s" "run time" [expr {[clock seconds] - $start}]]
 close $report
 report_checks -path_delay max -corner ss -group_path_count 10 -sort_by_slack -format end >> $out_dir/5_3_eco.rpt
