@@ -15,11 +15,12 @@ stands between its channel estimator to the north and its precoder block to
 the south. Its ports, packets and registers are given in the MEKBUDA-CSM
 interface specification. Figures in this document come from run r14,
 ``make signoff`` from a clean checkout of commit be526c2, unless another
-run is named. Release 1.1, run r20 (``make signoff`` from a clean
-checkout of commit 7862ae8), built the same partition, byte for byte in its
-netlist, and a top with a new clock distribution and repair at global
-route but the same floorplan, pins and power grid; its clock figures and
-sign-off status are given in sections 3.2 and 9.
+run is named. Release 1.1, run r22 (``make signoff`` from a clean
+checkout of commit 8188d70), built the same partition, byte for byte in its
+netlist, and a top with a new clock distribution, repair at global route
+and hold repair with new cells after routing, but the same floorplan,
+pins and power grid; its clock figures and sign-off status are given in
+sections 3.2 and 9.
 
 The block is built in two levels, given in the table below. The outline is
 fixed at RTL freeze and is derived in the MEKBUDA-CSM plan, section 8.2.
@@ -91,7 +92,7 @@ mean arrival at its registers with the early-to-late range in parentheses.
 The mean is taken midway between early and late arrival, with the
 constraints' 5% derates, as the port budgets count it. SRAM and partition
 clock pins are left out of the mean. The figures were measured with
-OpenROAD (``make insertion``) on the final database of run r20 and its SPEF
+OpenROAD (``make insertion``) on the final database of run r22 and its SPEF
 of each corner, one corner a session, core_clk and csi_clk with the
 functional constraints; the scan_clk row, measured with the shift
 constraints, is from run r14 and was not measured again.
@@ -99,8 +100,8 @@ constraints, is from run r14 and was not measured again.
 ==========  ======================  ======================  ======================
 Pin         SS (ps)                 TT (ps)                 FF (ps)
 ==========  ======================  ======================  ======================
-core_clk    402.5 (360.0 to 457.5)  318.7 (284.5 to 365.4)  274.0 (227.8 to 316.1)
-csi_clk     216.6 (194.0 to 246.7)  156.8 (140.3 to 178.9)  124.0 (110.7 to 142.0)
+core_clk    403.9 (361.2 to 458.5)  319.9 (285.7 to 366.3)  275.2 (228.7 to 317.0)
+csi_clk     216.6 (194.0 to 246.9)  156.8 (140.3 to 179.0)  124.0 (110.7 to 142.1)
 scan_clk    752.9 (684.5 to 873.5)  587.2 (518.0 to 663.1)  493.6 (415.6 to 564.4)
 ==========  ======================  ======================  ======================
 
@@ -113,34 +114,34 @@ scan_en at 1.
 The core_clk path into the partitions is given in the table below: the
 top's tree to the partitions' clock pins, and the partition's own tree,
 measured in the same way on the partition's final database (run r14; the
-partition of run r20 is the same). The top balances its registers against
+partition of run r22 is the same). The top balances its registers against
 the sum of the two (MEKBUDA-CSM plan, section 3.3).
 
 ======================  ======================  ======================  ======================
 Path                    SS (ps)                 TT (ps)                 FF (ps)
 ======================  ======================  ======================  ======================
-top to partition pins   202.9 (185.2 to 221.2)  161.6 (147.1 to 176.5)  139.6 (126.8 to 152.9)
+top to partition pins   203.9 (186.2 to 222.6)  162.6 (148.2 to 177.9)  140.6 (127.9 to 154.2)
 partition's own tree    219.4 (187.5 to 251.2)  167.7 (141.4 to 194.1)  140.1 (117.1 to 166.7)
 ======================  ======================  ======================  ======================
 
 Across both levels, the late arrival of core_clk at all 24,087 register
 and SRAM clock pins (390 registers whose clock is held in the functional
 mode left out) is given in the table below, from the flat timing check
-of run r20 (``make flat-timing``), which times the top and its four
+of run r22 (``make flat-timing``), which times the top and its four
 partitions as one netlist. The skew limit is 100 ps.
 
 ======  ==============  ============  ==========
 Corner  Earliest (ps)   Latest (ps)   Skew (ps)
 ======  ==============  ============  ==========
-SS      404.1           457.5         53.4
-TT      316.0           365.4         49.4
-FF      259.1           316.1         57.0
+SS      405.7           458.5         52.9
+TT      317.5           366.3         48.8
+FF      260.1           317.0         56.9
 ======  ==============  ============  ==========
 
-The four partitions are clocked alike within 9.4 ps: their core_clk pins
-arrive at 221.2, 221.1, 211.9 and 211.8 ps at SS (u_part0 to u_part3),
-176.6 to 167.6 ps at TT and 152.8 to 144.2 ps at FF, the west pair last
-(run r20, ``make clock-kinds``). In release 1.0 the pins were 51.0 ps
+The four partitions are clocked alike within 9.6 ps: their core_clk pins
+arrive at 222.6, 221.7, 213.0 and 213.0 ps at SS (u_part0 to u_part3),
+177.9 to 168.9 ps at TT and 154.2 to 145.4 ps at FF, the west pair last
+(run r22, ``make clock-kinds``). In release 1.0 the pins were 51.0 ps
 apart at SS and 58.4 ps at FF (run r16).
 
 3.3 Port budgets
@@ -333,20 +334,20 @@ is read once for each instance.
 9 Sign-off status
 =================
 
-Both sign-off verdicts of run r20 (release 1.1) read SIGNOFF PASS, with 28
+Both sign-off verdicts of run r22 (release 1.1) read SIGNOFF PASS, with 28
 checks passed at csm_part and 29 at csm_top. The block is still not signed
 off, because ``make signoff`` also runs the project's own checks on the
 final layouts, and 2 of its 26 steps failed: the RC correlation at both
 levels. The results are given in the table below.
 
 =====================  ===============================================  ===========
-Check                  Run r20                                          Verdict
+Check                  Run r22                                          Verdict
 =====================  ===============================================  ===========
 csm_part sign-off      28 passed; setup +23.6 ps (SS), hold +7.0 ps     PASS
                        (FF), IR drop 0.35%, 44.72 mW
-csm_top sign-off       29 passed; setup +11.5 ps (SS), hold +6.0 ps     PASS
-                       (FF) and +5.2 ps in shift mode (SS), port skew
-                       20.9 ps at FF (limit 45.2 ps), IR drop 2.12%,
+csm_top sign-off       29 passed; setup +12.9 ps (SS), hold +9.2 ps     PASS
+                       (FF) and +6.1 ps in shift mode (SS), port skew
+                       20.7 ps at FF (limit 45.2 ps), IR drop 2.12%,
                        201.6 mW
 csm_top levels         follows the partition's verdict                  PASS
 hand-off views         12 of 12 at each level                           PASS
@@ -356,23 +357,23 @@ scan shift             10 and 8 chains of the final layouts             PASS
 four-state reset       1,033 cycles                                     PASS
 endpoint check         no endpoint that met its global-route margin     PASS
                        fails sign-off, at either level
-flat timing            functional setup +9.4 ps at SS and hold +6.0 ps  PASS
-                       at FF, shift-mode hold +6.0 ps at FF; skew as
+flat timing            functional setup +9.0 ps at SS and hold +7.0 ps  PASS
+                       at FF, shift-mode hold +7.0 ps at FF; skew as
                        in section 3.2
-clock report           partition pins within 9.4 ps at SS, 8.9 ps at    PASS
-                       TT and 8.7 ps at FF, against 15 ps
+clock report           partition pins within 9.6 ps at SS, 9.1 ps at    PASS
+                       TT and 8.8 ps at FF, against 15 ps
 RC correlation         R within 10% of OpenRCX for 100% of nets over    FAIL
                        20 um at both levels, C for 66.2% (part) and
-                       66.9% (top), against 90%
+                       67.1% (top), against 90%
 SLVT share             5.33% (part), 13.62% (top), limit 25%            PASS
 utilization            47.53% placed, 49.59% final (part)               PASS
 =====================  ===============================================  ===========
 
-The top's functional hold at FF (+6.0 ps) is 1.3 ps under release 1.0's,
-on a scan hop in u_select, and the top's shift-mode hold at SS (+5.2 ps)
-has little to spare; two builds of the same inputs differed by 7.1 ps in
-it (runs r19 and r20). The open items are the C correlation at both
+The top's shift-mode hold at SS (+6.1 ps) has little to spare: builds of
+the same inputs with the other of the clock-tree stage's two trees, or
+another route, differed by 7.1 ps in it and by 6.8 ps in flat setup
+(records r21 and r22). The open items are the C correlation at both
 levels, the cell counts over plan (36,207 placed cells in the partition
 and 22,954 of the top's own, against about 26,000 and 12,000 planned) and
-the top's functional hold under release 1.0's. Each is recorded in
+that spread between builds of the top. Each is recorded in
 signoff/pending.

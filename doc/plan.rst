@@ -796,15 +796,22 @@ remain estimates at each stage, sign-off included.
 12.1 Spread between builds
 --------------------------
 
-The top's build does not repeat byte for byte. Its detailed router routes
-other wires when the route stage runs again from the same database at the
-same thread count, and one of four placements from the same inputs turned
-one inverter the other way, after which every later database differed
-(record r20). The spread that this gives the figures a rebuild moves was
-measured on three routed tops (record r21): r19b and r20, whose
-placements differ in that inverter, and r20's route stage run again from
-r20's own shift-mode database at 12 threads. Sign-off's extraction
-throughout; flat timing as the project's flat check runs it.
+The top's build does not repeat byte for byte, for two causes (record
+r21). The clock-tree stage orders the roots of its trees by their
+database handles, whose text holds a memory address, so that the order,
+and with it the tree, can change from one run to the next: six runs from
+the same inputs built one of two trees, r19's once and r20's five times,
+and a run with the roots sorted by name built r19's tree. The flow does
+not sort them by name yet, since that tree has not been through a release
+run with the present stages. And the detailed
+router routes other wires when the route stage runs again from the same
+database at the same thread count. The placement stage turned one
+inverter in two of five runs, which the clock-tree stage's legalization
+takes back: both placements gave r20's tree. The spread that this gives
+the figures a rebuild moves was measured on three routed tops: r19b (r19's
+tree) and r20, and r20's route stage run again from r20's own shift-mode
+database at 12 threads. Sign-off's extraction throughout; flat timing as
+the project's flat check runs it.
 
 ========================================  ==========  ==========  ==========  ========
 Figure                                    r19b        r20         r20, route  Spread
@@ -827,8 +834,8 @@ capacitance with new cells, so a rebuild whose route lands elsewhere is
 repaired to those margins. Port skew keeps 24 ps between the worst build
 and its limit.
 
-The larger spreads come with another clock tree and another route, and
-the margins do not cover them:
+The larger spreads come with the other clock tree, and the margins do not
+cover them:
 
 * Shift-mode hold at SS: 7.1 ps on the path from the core tree's
   drain_toggle[0] into the csi tree's first synchronizer stage, which the

@@ -15,14 +15,12 @@ endif
 
 # Detailed routing runs on a fixed thread count, 8 unless given (make
 # signoff gives its THREADS). The partition's routed database is byte for
-# byte the same at 12 and 13 threads on two machines (runs r18 to r20). The
-# top's placement gave r20's database in three of four runs (12 and 5
-# threads) and flipped one inverter in r19's, after which every database
-# differed; its clock-tree and shift-mode stages repeated r20's at 5
-# threads, but its route stage did not: run again from r20's tree at 12
-# threads it routed other wires (record r20). Only
-# one detailed route may run at a time, so the route and ECO stages wait on
-# a lock in the build folder.
+# byte the same at 12 and 13 threads on two machines (runs r18 to r22). The
+# top's is not: its clock-tree stage orders the trees' roots by database
+# handle, which built one of two trees in six runs of equal inputs, and its
+# route stage, run again from r20's tree at 12 threads, routed other wires
+# (records r20 and r21). Only one detailed route may run at a time, so the
+# route and ECO stages wait on a lock in the build folder.
 ROUTE_THREADS ?= 8
 ROUTE_LOCK    := flock build/.detailed_route.lock
 

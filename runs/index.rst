@@ -105,9 +105,10 @@ Run r16's top hold is likewise the worst of both modes (shift mode at SS).
 * r19_route_clock_estimate.rst: the top's clock nets timed with the tree stage's estimate through the global routes (clock part of the setup loss from -6.7 to +0.7 ps), and the top's global route aimed at 40 ps of setup; routed +14.3 ps with no swap, top sign-off's timing checks pass.
 * r20_make_signoff.rst: release 1.1, make signoff of 7862ae8; SIGNOFF PASS at both levels, every clock target met, the top's setup +11.5 ps with no ECO swap; open: RC correlation on C, the top's functional hold 1.3 ps under release 1.0's; the top's build does not repeat from placement on.
 * r21_eco_hold_spread.rst: the top's hold repaired at the ECO stage with delay cells (r21a on r20: functional hold +6.0 to +9.2 ps at FF, flat +7.0 ps), the spread of the figures over three routed tops, and a cross margin of 48 ps in shift mode (r21b, not taken: -6.8 ps on an input at SS).
+* r22_make_signoff.rst: release 1.1, make signoff of 8188d70; SIGNOFF PASS at both levels, every clock target met, no sign-off figure under release 1.0's (top setup +12.9 ps, functional hold +9.2 ps, shift-mode hold +6.1 ps; flat +9.0 / +7.0 ps); open: RC correlation on C, the spread between builds of the top.
 * r10_top_shift_taps.rst: the top rebuilt with register arrays mapped word by word, shift-mode hold repair, repeated port taps and threshold swaps in its ECO stage.
 
-runs/signoff.csv holds the main figures of both levels' r20 sign-off. It is written by ``signoff run NAME.toml --record``
+runs/signoff.csv holds the main figures of both levels' r22 sign-off. It is written by ``signoff run NAME.toml --record``
 and is not edited by hand. The r09 sign-off row gives the worst hold of
 either mode (shift mode at FF); its functional hold is -5.4 ps. Run r10's
 sign-off was made without --record, so its record check failed on the

@@ -137,3 +137,39 @@ shift-mode hold at SS and of flat setup between builds is larger than
 section 3's three tops give, and that no margin of the plan covers it.
 The slew miss led the top's ECO stage to repair slew and capacitance
 with new cells as well (commit after 84e86ed).
+
+5 Why r19's tree differs from r20's
+===================================
+
+r19b's and r20's routed tops differ from the clock tree on. Their placed
+databases differ in the orientation of one inverter, but that is not the
+cause: the clock-tree stage of the release run r22 (commit 8188d70, 12
+threads) started from a placed database byte for byte r19's (sha256
+2bbfc2e5...) and built r20's tree byte for byte (5_1_cts.odb f71361b6...).
+Six clock-tree stage runs from the same inputs built one of two
+databases:
+
+===============================================  ===============  ==========
+Run                                              placed database  tree
+===============================================  ===============  ==========
+r19 (12 threads)                                 2bbfc2e5...      e6257647...
+r20 (12 threads)                                 a10bc591...      f71361b6...
+r20's placement, run again twice (5 threads)     a10bc591...      f71361b6...
+r22 (12 threads)                                 2bbfc2e5...      f71361b6...
+r19's placement, r19's settings (3 threads)      2bbfc2e5...      f71361b6...
+===============================================  ===============  ==========
+
+The two logs part at the order of the trees' roots: r19's stage tapped the
+west trunk, the middle tap and the csi clock in that order, the others
+the csi clock first. flow/cts.tcl orders the roots by ``lsort -unique``
+over their database handles, whose text holds a memory address, so the
+order follows where the nets lie in memory. With the roots sorted by
+their names instead, the stage built r19's tree byte for byte (e6257647...,
+3 threads, one run). That change is not in the flow: sorted by name the
+roots would build r19's tree in every run, whose route r19b read +2.8 ps of flat
+setup, under release 1.0's +4.2 ps, and it has not been through a
+release run with the present ECO stage.
+
+The placement stage turned the inverter _22849_ in two of five runs
+(r19 and r22 against r20 and its two repeats); the clock-tree stage's
+legalization takes that back.

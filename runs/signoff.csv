@@ -15,16 +15,16 @@ csm_part,timed_endpoints,22298
 csm_part,wire_length_um,202482
 csm_top,bench_first_weight_cycles,20
 csm_top,bench_weights_per_kcycle,8000
-csm_top,cell_area_um2,3663.12
+csm_top,cell_area_um2,3663.34
 csm_top,core_area_um2,78114.5
 csm_top,die_area_um2,78980.6
 csm_top,excepted_endpoints,120
 csm_top,exceptions,13
-csm_top,hold_slack_ns,0.005209
+csm_top,hold_slack_ns,0.006119
 csm_top,max_delays_ns,0.90422
 csm_top,period_ns,0.90422
-csm_top,power_mw,201.581
-csm_top,setup_slack_ns,0.011514
+csm_top,power_mw,201.583
+csm_top,setup_slack_ns,0.012946
 csm_top,synth_cells,16644
 csm_top,timed_endpoints,15387
-csm_top,wire_length_um,257461
+csm_top,wire_length_um,257471

@@ -9,24 +9,24 @@ subbands. The block is built on the ASAP7 kit in two levels: a partition
 (csm_part, module csm_partition) hardened once and placed four times, and the
 top (csm_top), closed at core_clk 1,105.92 MHz.
 
-![csm_top routed, run r20](runs/r20_csm_top_final.png)
+![csm_top routed, run r22](runs/r22_csm_top_final.png)
 
-## Release 1.1 and run r20
+## Release 1.1 and run r22
 
-Release 1.1 (tag v1.1, commit 7862ae8) is the layout of run r20 (record
-`runs/r20_make_signoff.rst`): one `RECORD=1 make signoff THREADS=12` from a
-clean checkout of 7862ae8, which built both levels from synthesis to GDS,
+Release 1.1 (tag v1.1, commit 8188d70) is the layout of run r22 (record
+`runs/r22_make_signoff.rst`): one `RECORD=1 make signoff THREADS=12` from a
+clean checkout of 8188d70, which built both levels from synthesis to GDS,
 signed off each with `--record`, ran the test-mode run on both final
 netlists and the project's checks and wrote the hand-off views, with no
 stage run by hand (2 h 15 min). The figures in this README come from that
-run unless another is named; the commits after 7862ae8 change only the
-documents, the run records and a comment in flow/backend.mk.
+run unless another is named; the commits after 8188d70 change only the
+documents, the run records, signoff/pending and a comment in flow/backend.mk.
 
 * csm_part: `SIGNOFF PASS`, 28 checks pass. Setup +23.6 ps at SS, hold
   +7.0 ps at FF, IR drop 0.35%, 44.72 mW at the workload. Its routed
-  database is byte for byte that of runs r18 and r19.
-* csm_top: `SIGNOFF PASS`, 29 checks pass. Setup +11.5 ps at SS, hold
-  +6.0 ps at FF and +5.2 ps in shift mode at SS, port skew 20.9 ps at FF
+  database is byte for byte that of runs r18 to r20.
+* csm_top: `SIGNOFF PASS`, 29 checks pass. Setup +12.9 ps at SS, hold
+  +9.2 ps at FF and +6.1 ps in shift mode at SS, port skew 20.7 ps at FF
   (limit 45.2 ps), IR drop 2.12%, 201.58 mW at the workload.
 * The project's checks: 24 steps of `flow/signoff.sh` pass (flat timing
   across both levels, the test-mode run on both final netlists, scan
@@ -36,65 +36,71 @@ documents, the run records and a comment in flow/backend.mk.
 
 The block is **not signed off**, because RC correlation, one of the
 project's own checks, fails at both levels. It meets its goal for R (100%)
-but not for C (66.2% in the partition, 66.9% at the top, against 90% of
+but not for C (66.2% in the partition, 67.1% at the top, against 90% of
 nets), after three fits; the error follows the coupling density around a
 net, which a value per layer cannot follow. It stands in `signoff/pending`
-with its cause, beside the cell counts over the plan's estimate.
+with its cause, beside the cell counts over the plan's estimate and the
+spread between builds of the top.
 
 Release 1.1 builds the top's clock distribution as the plan gives it
-(doc/plan.rst, section 3.3): an H-tree from the clock root to the four
+(MEKBUDA-CSM plan, section 3.3): an H-tree from the clock root to the four
 partition pins, the west end chain on a lane of its own, double spacing on
 the lane nets, every top clock net on M5 to M7, clock values by direction
 fitted to OpenRCX, port taps chosen at SS and FF, and the route stage
 timing the top's clock nets with the tree stage's estimate through its
-global routes. Its review is doc/design_review.rst, section 3. The clock
-figures against release 1.0 (run r16) are given below.
+global routes. Its review is the MEKBUDA-CSM design review, section 3. The
+top's ECO stage repairs the hold that its threshold swaps leave with delay
+cells and routes their nets again (record r21). The clock figures against
+release 1.0 (run r16) are given below.
 
-| Figure                                   | r16                  | r20                  | Target     | Met |
+| Figure                                   | r16                  | r22                  | Target     | Met |
 |------------------------------------------|----------------------|----------------------|------------|-----|
-| Partition pins' spread, SS / TT / FF     | 51.0 / n/r / 58.4 ps | 9.4 / 8.9 / 8.7 ps   | 15 ps      | yes |
-| core_clk skew across levels, SS / TT / FF | 76.9 / 82.5 / 90.4 ps | 53.4 / 49.4 / 57.0 ps | 80 ps    | yes |
-| Port skew at FF (limit 45.2 ps)          | 41.5 ps              | 20.9 ps              | 40.2 ps    | yes |
-| Flat shift-mode hold (FF)                | +2.1 ps              | +6.0 ps              | +5 ps      | yes |
-| Top shift-mode hold, worst corner        | +2.6 ps (SS)         | +5.2 ps (SS)         | +5 ps      | yes |
-| Top setup (SS)                           | +5.1 ps              | +11.5 ps             | +5.1 ps    | yes |
-| Top functional hold (FF)                 | +7.3 ps              | +6.0 ps              | +7.3 ps    | no  |
-| Flat functional setup (SS)               | +4.2 ps              | +9.4 ps              | met        | yes |
-| Flat functional hold (FF)                | +7.0 ps              | +6.0 ps              | +7.0 ps    | no  |
+| Partition pins' spread, SS / TT / FF     | 51.0 / n/r / 58.4 ps | 9.6 / 9.1 / 8.8 ps   | 15 ps      | yes |
+| core_clk skew across levels, SS / TT / FF | 76.9 / 82.5 / 90.4 ps | 52.9 / 48.8 / 56.9 ps | 80 ps    | yes |
+| Port skew at FF (limit 45.2 ps)          | 41.5 ps              | 20.7 ps              | 40.2 ps    | yes |
+| Flat shift-mode hold (FF)                | +2.1 ps              | +7.0 ps              | +5 ps      | yes |
+| Top shift-mode hold, worst corner        | +2.6 ps (SS)         | +6.1 ps (SS)         | +5 ps      | yes |
+| Top setup (SS)                           | +5.1 ps              | +12.9 ps             | +5.1 ps    | yes |
+| Top functional hold (FF)                 | +7.3 ps              | +9.2 ps              | +7.3 ps    | yes |
+| Flat functional setup (SS)               | +4.2 ps              | +9.0 ps              | +4.2 ps    | yes |
+| Flat functional hold (FF)                | +7.0 ps              | +7.0 ps              | +7.0 ps    | yes |
 | Partition setup / hold                   | +23.6 / +7.0 ps      | +23.6 / +7.0 ps      | held       | yes |
 
-Two figures are worse than release 1.0's: the top's functional hold at FF
-(+6.0 ps against +7.3 ps) and flat functional hold (+6.0 ps against
-+7.0 ps), both on one scan hop in u_select from register to register,
-with no cell that the ECO stage's threshold swaps could slow. Three runs
-read it between +4.9 and +6.2 ps (records r18, r19, r20); a global-route
-hold margin raised from 12 to 16 ps added 1,223 hold buffers and moved it
-by 1.3 ps (record r19), and the ECO stage does not place buffers at the
-top (see the weaknesses below). It stands in `signoff/pending` with its
-cause.
+The top's functional hold was the one figure of release 1.1's first
+build (run r20, commit 7862ae8) under release 1.0's: +6.0 ps at FF on a
+scan hop in u_select from register to register, with no cell that the
+ECO stage's threshold swaps could slow. The top's ECO stage now repairs
+such hold with delay cells: in r22 it placed 3 hold buffers and routed 6
+nets again in one incremental detailed route of the whole top (20
+minutes), from +6.0 to +8.3 ps in the flow's timing and +9.2 ps at
+sign-off. Flat functional hold now binds inside u_part0 (+7.0 ps, as in
+release 1.0).
 
-The top's setup no longer rests on the ECO stage: the routed database
-reads +11.5 ps before any swap and the ECO stage changes nothing (r16:
--13.1 ps routed, 68 threshold swaps to +5.1 ps). Two changes did it
-(record r19). The route stage times the top's clock nets with the tree
-stage's estimate after every global route, which took the clock part of
-the setup lost from global route to the routed database from -6.7 ps to
-+0.6 ps on the worst 100 endpoints; and the top's global route aims at
-40 ps of setup, since the readback chains from the west end to the spine
-station still read up to 37 ps slower routed than at global route.
+The top's setup does not rest on the ECO stage: the routed database
+reads +13.5 ps before the ECO stage, which swaps no threshold (r16:
+-13.1 ps routed, 68 threshold swaps to +5.1 ps); its hold buffers cost
+0.6 ps of setup. Two changes did it (record r19). The route stage times
+the top's clock nets with the tree stage's estimate after every global
+route, which took the clock part of the setup lost from global route to
+the routed database from -6.7 ps to +0.9 ps on the worst 100 endpoints (r22);
+and the top's global route aims at 40 ps of setup, since the readback
+chains from the west end to the spine station still read up to 37 ps
+slower routed than at global route.
 
-The partition repeats byte for byte at 12 and 13 threads on two machines.
-The top does not repeat: two builds of the same inputs at 12 threads (r19
-and r20) placed one inverter of 27,040 cells in a different orientation,
-and every later database differs. Between them the top's sign-off setup
-moved by 2.8 ps, its shift-mode hold at SS by 7.1 ps (+12.3 and +5.2 ps),
-and the other sign-off figures by 1.7 ps at most (record r20, section 6).
-Two more placements of r20's inputs, and the clock-tree and shift-mode
-stages after them, repeated r20's databases byte for byte at 5 threads.
-The top's route stage, run again from r20's clock-tree database at its 12
-threads, did not repeat: the same cells and placement after global route
-but other bytes, other detailed routes, and routed setup +12.7 ps against
-+11.5 ps (record r20, section 6).
+The partition repeats byte for byte at 12 and 13 threads on two machines
+(runs r18 to r22). The top does not repeat, for two causes found (record
+r21). The clock-tree stage orders its trees' roots by their database
+handles, whose text holds a memory address: six runs from the same
+inputs built one of two trees (r19's once, r20's five times, r22's among
+them), and the roots sorted by name built r19's tree. And the route
+stage, run again from r20's own clock-tree database at its 12 threads,
+routed other wires. Over three routed tops the route alone moved no
+figure by more than 1.2 ps, within the detailed route stage's margins;
+r19's tree against r20's moved the top's shift-mode hold at SS by 7.1 ps
+and flat setup by 6.8 ps, which no margin of the plan covers (MEKBUDA-CSM
+plan, section 12.1; signoff/pending). A trial that widened the
+shift-mode stage's cross margin to 48 ps on r20's tree routed otherwise
+and read -6.8 ps of shift-mode hold at SS on an input; it was not taken.
 
 ## Release 1.0 and run r16
 
@@ -116,35 +122,35 @@ the planned clock distribution; r18's top failed setup by 27.9 ps, because
 the route stage's clock estimate of that commit left the signal nets
 without parasitics at global route.
 
-The specification's targets against the measured results of run r20 are
+The specification's targets against the measured results of run r22 are
 listed below.
 
 | Target                                   | Limit                | Measured                              | Source                  |
 |------------------------------------------|----------------------|---------------------------------------|-------------------------|
-| core_clk 1,105.92 MHz at SS, sign-off    | no violation         | partition +23.6 ps, top +11.5 ps      | r20 sign-off            |
-| Hold at FF, both modes, sign-off         | no violation         | partition +7.0 ps, top +6.0 ps (shift mode at SS +5.2 ps) | r20 sign-off |
-| core_clk at SS, placed WNS               | >= -45 ps (5%)       | partition +18.3 ps, top -34.1 ps      | r20 placement           |
-| Request to first weight, no contention   | <= 23 cycles         | 20 cycles                             | r20 bench, workload     |
-| Weights per 1,000 core cycles            | >= 7,800 of 8,000    | 8,000                                 | r20 bench, workload     |
-| Partition cells, as placed               | about 26,000         | 36,207 at KEPT 12, the smallest KEPT  | r20 placement           |
-| Top cells of its own, as placed          | about 12,000         | 22,954                                | r20 placement           |
-| Block cells, as placed                   | about 116,000        | 167,782 (4 x 36,207 + 22,954)         | r20 placement           |
-| SRAM macros                              | 22                   | 22                                    | r20                     |
-| Partition utilization                    | 46%                  | 46.1% as floorplanned, 47.53% without taps and halos; 49.59% final | r20, make utilization |
-| Outline                                  | about 6:1            | 688.28 x 114.75 um (6.0:1)            | r20, csm_top            |
-| Scan chains, shifted clean               | <= 600 flops         | 535 (partition), 515 (top), both on final netlists | r20, make scan-shift |
-| SLVT share                               | <= 25% of cells      | 5.33% (partition), 13.62% (top), final | r20, make slvt-share  |
-| Mutants caught                           | 26 of 30, 14 of 20   | part 30 and 20, top 29 and 18         | r20 sign-off            |
-| RTL coverage, lines and branches         | >= 90%               | part 100% and 99.5%, top 99.6% and 97.8% | r20 sign-off         |
-| core_clk skew                            | <= 100 ps            | across both levels 53.4 ps SS, 49.4 ps TT, 57.0 ps FF | r20, make flat-timing |
-| Static IR drop                           | 0.5% part, 2.5% top  | partition 0.35%, top 2.12%            | r20 sign-off            |
-| RC correlation                           | 10% for 90% of nets  | partition R 100%, C 66.2%; top R 100%, C 66.9% | r20, make rc-correlation |
-| Flat timing across both levels           | no violation         | setup +9.4 ps; hold +6.0 ps (functional), +6.0 ps (shift) | r20, make flat-timing |
+| core_clk 1,105.92 MHz at SS, sign-off    | no violation         | partition +23.6 ps, top +12.9 ps      | r22 sign-off            |
+| Hold at FF, both modes, sign-off         | no violation         | partition +7.0 ps, top +9.2 ps (shift mode at SS +6.1 ps) | r22 sign-off |
+| core_clk at SS, placed WNS               | >= -45 ps (5%)       | partition +18.3 ps, top -34.1 ps      | r22 placement           |
+| Request to first weight, no contention   | <= 23 cycles         | 20 cycles                             | r22 bench, workload     |
+| Weights per 1,000 core cycles            | >= 7,800 of 8,000    | 8,000                                 | r22 bench, workload     |
+| Partition cells, as placed               | about 26,000         | 36,207 at KEPT 12, the smallest KEPT  | r22 placement           |
+| Top cells of its own, as placed          | about 12,000         | 22,954                                | r22 placement           |
+| Block cells, as placed                   | about 116,000        | 167,782 (4 x 36,207 + 22,954)         | r22 placement           |
+| SRAM macros                              | 22                   | 22                                    | r22                     |
+| Partition utilization                    | 46%                  | 46.1% as floorplanned, 47.53% without taps and halos; 49.59% final | r22, make utilization |
+| Outline                                  | about 6:1            | 688.28 x 114.75 um (6.0:1)            | r22, csm_top            |
+| Scan chains, shifted clean               | <= 600 flops         | 535 (partition), 515 (top), both on final netlists | r22, make scan-shift |
+| SLVT share                               | <= 25% of cells      | 5.33% (partition), 13.62% (top), final | r22, make slvt-share  |
+| Mutants caught                           | 26 of 30, 14 of 20   | part 30 and 20, top 29 and 18         | r22 sign-off            |
+| RTL coverage, lines and branches         | >= 90%               | part 100% and 99.5%, top 99.6% and 97.8% | r22 sign-off         |
+| core_clk skew                            | <= 100 ps            | across both levels 52.9 ps SS, 48.8 ps TT, 56.9 ps FF | r22, make flat-timing |
+| Static IR drop                           | 0.5% part, 2.5% top  | partition 0.35%, top 2.12%            | r22 sign-off            |
+| RC correlation                           | 10% for 90% of nets  | partition R 100%, C 66.2%; top R 100%, C 67.1% | r22, make rc-correlation |
+| Flat timing across both levels           | no violation         | setup +9.0 ps; hold +7.0 ps (functional), +7.0 ps (shift) | r22, make flat-timing |
 
 KEPT, the number of kept entries and lanes per subband-layer, is 12, the
 smallest allowed, and the partition is still 39% above its estimated size;
 the outline was therefore derived from the measured area at the
-specification's 6:1 (doc/plan.rst, sections 1 and 8.2).
+specification's 6:1 (MEKBUDA-CSM plan, sections 1 and 8.2).
 
 Known weaknesses of the verification:
 
@@ -160,13 +166,13 @@ Known weaknesses of the verification:
   Equivalence to the synthesized netlist and gate-level simulation pass at
   both levels.
 * The top still loses setup from global route to the routed database:
-  27.4 ps in run r20 (+38.9 to +11.5 ps), all of it in the data once the
-  clock nets are timed with the tree stage's estimate (clock part +0.6 ps
+  25.4 ps in run r22 (+38.9 to +13.5 ps), all of it in the data once the
+  clock nets are timed with the tree stage's estimate (clock part +0.9 ps
   on the worst 100 endpoints). The readback chains from u_config in the
   west end to u_spine_stage, about 25 repeaters and 700 ps long, read up
   to 37 ps slower routed (record r19). The top's global route aims 40 ps
   past the period to cover it; the layer values themselves do not see it.
-* The four partition pins are matched within 9.4 ps on r20's final
+* The four partition pins are matched within 9.6 ps on r22's final
   database, but the west pair arrives about 9 ps after the east pair, and
   a global route of the clock-tree database with the layer values already
   reads the pins 14.6 ps apart. In r17 the detailed router put 38.3 um of
@@ -179,29 +185,26 @@ Known weaknesses of the verification:
   kind in flow/rc_fit_csm_top.tcl). The tree stage still balances at SS
   only, apart from the port taps, and the shift-mode means are aligned at
   SS over the top's groups (review findings C2, C5, C12).
-* The partition's route repeats byte for byte at 12 and 13 threads on two
-  machines (runs r18 to r20). The top's does not: two builds of the same
-  inputs at 12 threads (runs r19 and r20) differ from placement on, in the
-  orientation of one inverter, and every later database differs. The
-  spread between them was 2.8 ps in the top's setup, 7.1 ps in its
-  shift-mode hold at SS and at most 1.7 ps in the other sign-off figures
-  (record r20). Two more placements of r20's inputs at 5 threads gave
-  r20's placed database byte for byte, and the clock-tree and shift-mode
-  stages repeated r20's from it at 5 threads, so r19's placement is the
-  odd one out, for a reason not found. The top's route stage does not
-  repeat from one clock-tree database at one thread count either (routed
-  setup +12.7 against +11.5 ps from r20's own tree). The plan's margins
-  were not widened for this spread. The top's shift-mode hold at SS read
-  +5.2 ps in r20, 0.2 ps above the target.
-* The top's ECO stage repairs by threshold swaps only: an incremental
-  detailed route of the top takes about 20 minutes an iteration over the
-  whole die, and a trial that repaired the top's slews with new buffers
-  left more slews (28 against 18) and worse hold (-4.2 ps) (record r12).
-  Hold misses that a swap cannot mend stay open there: the top's worst
-  functional hold, +6.0 ps at FF on a scan hop in u_select with no cell
-  between its registers, stays 1.3 ps under release 1.0's (signoff/pending).
+* The top's build does not repeat (see above; record r21). Sorting the
+  clock-tree stage's roots by name would make its tree repeat, but that
+  tree is r19's, whose route read +2.8 ps of flat setup (record r21), under
+  release 1.0's +4.2 ps, and it has not been through a release run with
+  the present ECO stage; the flow keeps the order by handle, which built
+  r20's tree in five of six runs. The detailed router does not repeat on
+  equal inputs at one thread count. A fourth build (r21b, with the
+  shift-mode cross margin at 48 ps, not taken) read -6.8 ps of
+  shift-mode hold at SS on the input csi_data[3] and +1.1 ps of flat
+  setup, so the spread between builds is wider than three tops show. It
+  stands in `signoff/pending`.
+* The top's ECO stage swaps thresholds first, then repairs hold (with
+  delay cells), slew and capacitance with new cells and routes their nets
+  again in one incremental detailed route of the whole top, about 20
+  minutes. It does not repair setup with new cells: a trial that repaired
+  the top's slews on many cells left more slews (28 against 18) and worse
+  hold (-4.2 ps) (record r12), and r09's setup repair stopped on DRT-1231
+  after three routes.
 * A router marker left by the route stage is handed to the ECO stage; r12
-  to r20 routed with none, so that handover has been exercised only by the
+  to r22 routed with none, so that handover has been exercised only by the
   flow self-test's report cases and by r11's ECO stage, which cleared one.
 * The top keeps the set-up's placement wire values rather than its fitted
   ones for signal nets, because its global placement diverged (GPL-0305) with a fitted
@@ -246,7 +249,7 @@ repository; `make tech` builds the technology set-up in `build/tech`.
 | `make place LEVEL=csm_part`     | synthesis, floorplan, power grid and placement of one level     |
 | `make place-all`                | both levels: partition, its abstract views, then the top        |
 | `make cts`, `route`, `final`, `eco` | clock tree, routing, final views and ECO of one level (the back end is still being brought up) |
-| `make signoff`                  | both levels to GDS, sign-off of each, the project's checks and the hand-off views (2 h 15 min at THREADS=12 in run r20; outside CI) |
+| `make signoff`                  | both levels to GDS, sign-off of each, the project's checks and the hand-off views (2 h 15 min at THREADS=12 in run r22; outside CI) |
 | `make views`                    | the hand-off views of both levels from their final databases, each opened by the tool that reads it |
 | `make flat-timing`, `endpoint-check`, `rc-correlation`, `slvt-share`, `utilization` | the project's own checks on final layouts |
 | `make stage-timing LEVEL=...`   | skew at SS, FF and TT of a stage's database (the clock tree by default) |
@@ -275,7 +278,7 @@ runs it) is the ECO database with fill, and sign-off and the hand-off views
 read it. `make views` writes the views into build/views/NAME/: the filled
 GDS, the LEF abstract, Liberty at SS, TT and FF (one corner a session), the
 netlist with and without physical cells, SPEF at each corner and the SDC of
-each mode. doc/integration.rst describes them.
+each mode. The MEKBUDA-CSM integration notes (doc/) describe them.
 
 ## Layout of the repository
 
