@@ -827,8 +827,10 @@ flat hold at FF, both modes               +6.2 ps     +6.0 ps     +6.0 ps     0.
 skew across levels at FF                  58.1 ps     57.0 ps     56.5 ps     1.6 ps
 ========================================  ==========  ==========  ==========  ========
 
-The route alone moved no figure by more than 1.2 ps, and the margins of
-the detailed route stage cover that: the ECO stage keeps 5 ps of setup
+The route alone (r20, its route run again, and the release run r22,
+whose shift-mode database is byte for byte r20's) moved the routed setup
+by 2.0 ps (+11.5 to +13.5 ps) and no other figure by more than 1.1 ps,
+and the margins of the detailed route stage cover that: the ECO stage keeps 5 ps of setup
 and 8 ps of hold at the top, and now repairs the top's hold, slew and
 capacitance with new cells, so a rebuild whose route lands elsewhere is
 repaired to those margins. Port skew keeps 24 ps between the worst build
@@ -840,8 +842,8 @@ cover them:
 * Shift-mode hold at SS: 7.1 ps on the path from the core tree's
   drain_toggle[0] into the csi tree's first synchronizer stage, which the
   shift-mode stage had met at 40 ps in both builds alike. A trial with the
-  cross margin at 48 ps (record r21, r21b) built another tree stage
-  result and route, and read -6.8 ps at SS on an input, csi_data[3] into
+  cross margin at 48 ps on r20's tree (record r21, r21b) built another
+  shift-mode stage result and route, and read -6.8 ps at SS on an input, csi_data[3] into
   u_ingress.stage1_data[3], which keeps the port margin of 60 ps at that
   stage. The shift-mode hold of inputs and of paths between trees at SS
   thus moves by more than 7 ps from one build to the next, and the trial

@@ -84,7 +84,11 @@ skew across levels, FF                    58.1 ps     57.0 ps     56.5 ps     1.
 The route alone (r20 against its route run again) moved the top's setup
 by 1.2 ps, flat setup by 0.2 ps, shift-mode hold at SS by 0.2 ps, port
 skew by 1.1 ps and skew across levels by 0.5 ps at most; hold did not
-move. The placement with the turned inverter moved two figures further:
+move. The release run r22 (record r22) started its route from r20's
+shift-mode database byte for byte and adds a third route: routed setup
++13.5 ps before its ECO stage, so the route alone moved routed setup by
+2.0 ps (+11.5 to +13.5 ps); shift-mode hold at SS +6.1 ps, port skew
+20.7 ps and flat setup +9.0 ps keep the others within 1.1 ps. The placement with the turned inverter moved two figures further:
 
 * Shift-mode hold at SS, on the same path in both: from the core tree's
   u_cdc_buffer.drain_toggle[0] into the csi tree's

@@ -94,8 +94,10 @@ handles, whose text holds a memory address: six runs from the same
 inputs built one of two trees (r19's once, r20's five times, r22's among
 them), and the roots sorted by name built r19's tree. And the route
 stage, run again from r20's own clock-tree database at its 12 threads,
-routed other wires. Over three routed tops the route alone moved no
-figure by more than 1.2 ps, within the detailed route stage's margins;
+routed other wires. Over three routes from one shift-mode database (r20,
+its route run again, and r22) the route alone moved routed setup by
+2.0 ps and no other figure by more than 1.1 ps, within the detailed route
+stage's margins;
 r19's tree against r20's moved the top's shift-mode hold at SS by 7.1 ps
 and flat setup by 6.8 ps, which no margin of the plan covers (MEKBUDA-CSM
 plan, section 12.1; signoff/pending). A trial that widened the
