@@ -369,11 +369,11 @@ SLVT share             5.33% (part), 13.62% (top), limit 25%            PASS
 utilization            47.53% placed, 49.59% final (part)               PASS
 =====================  ===============================================  ===========
 
-The top's shift-mode hold at SS (+6.1 ps) has little to spare: builds of
-the same inputs with the other of the clock-tree stage's two trees, or
-another route, differed by 7.1 ps in it and by 6.8 ps in flat setup
-(records r21 and r22). The open items are the C correlation at both
-levels, the cell counts over plan (36,207 placed cells in the partition
-and 22,954 of the top's own, against about 26,000 and 12,000 planned) and
-that spread between builds of the top. Each is recorded in
+The top's shift-mode hold at SS (+6.1 ps) has little to spare: r19's
+clock tree, which the clock-tree stage built once before it ordered its
+roots by database id, moved it by 7.1 ps and flat setup by 6.8 ps, while
+three routes of r22's tree stayed within 2.0 ps (records r21 and r22).
+The open items are the C correlation at both levels and the cell counts
+over plan (36,207 placed cells in the partition and 22,954 of the top's
+own, against about 26,000 and 12,000 planned). Each is recorded in
 signoff/pending.

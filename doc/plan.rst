@@ -735,7 +735,7 @@ reference.
        wgt0_credit and scan_in[0] to [5] into u_part0 read +20.0 ps at
        the top's sign-off and -5.1 ps in flat timing at FF (run r14), and
        at 60 ps +2.1 ps in flat timing (run r15, on r14's tree). These
-       margins do not cover the spread between builds (section 12.1). The
+       margins do not cover a change of the clock tree (section 12.1). The
        stage
        reads the clock gates without the scan-enable condition on their
        clock arcs, as sign-off does, or the registers behind them go
@@ -796,22 +796,21 @@ remain estimates at each stage, sign-off included.
 12.1 Spread between builds
 --------------------------
 
-The top's build does not repeat byte for byte, for two causes (record
-r21). The clock-tree stage orders the roots of its trees by their
+The top's build did not repeat byte for byte, for two causes (record
+r21). The clock-tree stage ordered the roots of its trees by their
 database handles, whose text holds a memory address, so that the order,
-and with it the tree, can change from one run to the next: six runs from
-the same inputs built one of two trees, r19's once and r20's five times,
-and a run with the roots sorted by name built r19's tree. The flow does
-not sort them by name yet, since that tree has not been through a release
-run with the present stages. And the detailed
-router routes other wires when the route stage runs again from the same
-database at the same thread count. The placement stage turned one
-inverter in two of five runs, which the clock-tree stage's legalization
-takes back: both placements gave r20's tree. The spread that this gives
-the figures a rebuild moves was measured on three routed tops: r19b (r19's
-tree) and r20, and r20's route stage run again from r20's own shift-mode
-database at 12 threads. Sign-off's extraction throughout; flat timing as
-the project's flat check runs it.
+and with it the tree, could change from one run to the next: six runs
+from the same inputs built one of two trees, r19's once and r20's five
+times. The stage now orders them by database id, and so built r20's tree,
+byte for byte, from both of the placement stage's results (the placement
+stage turns one inverter in two runs of five, which the clock-tree
+stage's legalization takes back). The detailed router still routes other
+wires when the route stage runs again from the same database at the same
+thread count; that is the spread a rebuild keeps. The figures a rebuild
+moves were measured on three routed tops: r19b (r19's tree) and r20, and
+r20's route stage run again from r20's own shift-mode database at 12
+threads. Sign-off's extraction throughout; flat timing as the project's
+flat check runs it.
 
 ========================================  ==========  ==========  ==========  ========
 Figure                                    r19b        r20         r20, route  Spread
@@ -836,8 +835,8 @@ capacitance with new cells, so a rebuild whose route lands elsewhere is
 repaired to those margins. Port skew keeps 24 ps between the worst build
 and its limit.
 
-The larger spreads come with the other clock tree, and the margins do not
-cover them:
+The larger spreads came with r19's clock tree, which the clock-tree stage
+no longer builds; the margins do not cover them, should the tree change:
 
 * Shift-mode hold at SS: 7.1 ps on the path from the core tree's
   drain_toggle[0] into the csi tree's first synchronizer stage, which the

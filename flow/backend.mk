@@ -16,11 +16,10 @@ endif
 # Detailed routing runs on a fixed thread count, 8 unless given (make
 # signoff gives its THREADS). The partition's routed database is byte for
 # byte the same at 12 and 13 threads on two machines (runs r18 to r22). The
-# top's is not: its clock-tree stage orders the trees' roots by database
-# handle, which built one of two trees in six runs of equal inputs, and its
-# route stage, run again from r20's tree at 12 threads, routed other wires
-# (records r20 and r21). Only one detailed route may run at a time, so the
-# route and ECO stages wait on a lock in the build folder.
+# top's is not: its route stage, run again from r20's tree at 12 threads,
+# routed other wires (records r20 and r21), within 2.0 ps of setup over
+# three routes. Only one detailed route may run at a time, so the route
+# and ECO stages wait on a lock in the build folder.
 ROUTE_THREADS ?= 8
 ROUTE_LOCK    := flock build/.detailed_route.lock
 

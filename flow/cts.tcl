@@ -519,8 +519,17 @@ foreach clock [all_clocks] {
   }
 }
 
+# The roots go in the order of their database ids. Sorted as text, their
+# handles sorted by memory address, and six runs from the same inputs built
+# one of two trees (record r21); by id they build r20's tree, byte for
+# byte, from either of the placement stage's two results.
 set clock_nets {}
-foreach net [lsort -unique $tree_roots] {
+set roots_by_id [dict create]
+foreach net $tree_roots {
+  dict set roots_by_id [$net getId] $net
+}
+foreach id [lsort -integer [dict keys $roots_by_id]] {
+  set net [dict get $roots_by_id $id]
   set gates {}
   set registers {}
   foreach iterm [$net getITerms] {

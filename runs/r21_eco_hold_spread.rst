@@ -169,10 +169,15 @@ the csi clock first. flow/cts.tcl orders the roots by ``lsort -unique``
 over their database handles, whose text holds a memory address, so the
 order follows where the nets lie in memory. With the roots sorted by
 their names instead, the stage built r19's tree byte for byte (e6257647...,
-3 threads, one run). That change is not in the flow: sorted by name the
-roots would build r19's tree in every run, whose route r19b read +2.8 ps of flat
-setup, under release 1.0's +4.2 ps, and it has not been through a
-release run with the present ECO stage.
+3 threads, one run). Sorted by their database ids, it built r20's tree
+byte for byte from either placement: from r19's (2bbfc2e5...) and from
+r20's (a10bc591...), each at 3 threads (f71361b6...). The flow now sorts
+the roots by id (commit after bd1ac9b), so its clock-tree stage builds
+the tree of r20 and of the release run r22 in every run; the shift-mode
+stage repeated r20's database from that tree in every run so far
+(b1e0e154..., records r20 and r22). Name order was not taken, since its
+tree, r19's, read +2.8 ps of flat setup after r19b's route, under release
+1.0's +4.2 ps.
 
 The placement stage turned the inverter _22849_ in two of five runs
 (r19 and r22 against r20 and its two repeats); the clock-tree stage's

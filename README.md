@@ -19,8 +19,11 @@ clean checkout of 8188d70, which built both levels from synthesis to GDS,
 signed off each with `--record`, ran the test-mode run on both final
 netlists and the project's checks and wrote the hand-off views, with no
 stage run by hand (2 h 15 min). The figures in this README come from that
-run unless another is named; the commits after 8188d70 change only the
-documents, the run records, signoff/pending and a comment in flow/backend.mk.
+run unless another is named. The commits after 8188d70 change the
+documents, the run records, signoff/pending and a comment in
+flow/backend.mk, and the order in which the clock-tree stage takes its
+trees' roots (by database id), which builds r22's clock-tree database
+byte for byte (record r21); no release run was made of them.
 
 * csm_part: `SIGNOFF PASS`, 28 checks pass. Setup +23.6 ps at SS, hold
   +7.0 ps at FF, IR drop 0.35%, 44.72 mW at the workload. Its routed
@@ -39,8 +42,7 @@ project's own checks, fails at both levels. It meets its goal for R (100%)
 but not for C (66.2% in the partition, 67.1% at the top, against 90% of
 nets), after three fits; the error follows the coupling density around a
 net, which a value per layer cannot follow. It stands in `signoff/pending`
-with its cause, beside the cell counts over the plan's estimate and the
-spread between builds of the top.
+with its cause, beside the cell counts over the plan's estimate.
 
 Release 1.1 builds the top's clock distribution as the plan gives it
 (MEKBUDA-CSM plan, section 3.3): an H-tree from the clock root to the four
@@ -88,21 +90,24 @@ chains from the west end to the spine station still read up to 37 ps
 slower routed than at global route.
 
 The partition repeats byte for byte at 12 and 13 threads on two machines
-(runs r18 to r22). The top does not repeat, for two causes found (record
-r21). The clock-tree stage orders its trees' roots by their database
-handles, whose text holds a memory address: six runs from the same
-inputs built one of two trees (r19's once, r20's five times, r22's among
-them), and the roots sorted by name built r19's tree. And the route
-stage, run again from r20's own clock-tree database at its 12 threads,
-routed other wires. Over three routes from one shift-mode database (r20,
-its route run again, and r22) the route alone moved routed setup by
+(runs r18 to r22). The top did not, for two causes found (record r21).
+The clock-tree stage ordered its trees' roots by their database handles,
+whose text holds a memory address: six runs from the same inputs built
+one of two trees (r19's once, r20's five times, r22's among them). It now
+orders them by database id, and so built r22's clock-tree database byte
+for byte from both of the placement stage's two results (one inverter
+turned in two runs of five, which the tree stage's legalization takes
+back); that change came after 8188d70 and has had no release run of its
+own. The detailed router still routes other wires from the same
+database at the same 12 threads: over three routes from one shift-mode
+database (r20, its route run again, and r22) it moved routed setup by
 2.0 ps and no other figure by more than 1.1 ps, within the detailed route
-stage's margins;
-r19's tree against r20's moved the top's shift-mode hold at SS by 7.1 ps
-and flat setup by 6.8 ps, which no margin of the plan covers (MEKBUDA-CSM
-plan, section 12.1; signoff/pending). A trial that widened the
-shift-mode stage's cross margin to 48 ps on r20's tree routed otherwise
-and read -6.8 ps of shift-mode hold at SS on an input; it was not taken.
+stage's margins (MEKBUDA-CSM plan, section 12.1). r19's tree against
+r20's had moved the top's shift-mode hold at SS by 7.1 ps and flat setup
+by 6.8 ps, which no margin of the plan covers should the tree change. A
+trial that widened the shift-mode stage's cross margin to 48 ps on r20's
+tree routed otherwise and read -6.8 ps of shift-mode hold at SS on an
+input; it was not taken.
 
 ## Release 1.0 and run r16
 
@@ -187,17 +192,13 @@ Known weaknesses of the verification:
   kind in flow/rc_fit_csm_top.tcl). The tree stage still balances at SS
   only, apart from the port taps, and the shift-mode means are aligned at
   SS over the top's groups (review findings C2, C5, C12).
-* The top's build does not repeat (see above; record r21). Sorting the
-  clock-tree stage's roots by name would make its tree repeat, but that
-  tree is r19's, whose route read +2.8 ps of flat setup (record r21), under
-  release 1.0's +4.2 ps, and it has not been through a release run with
-  the present ECO stage; the flow keeps the order by handle, which built
-  r20's tree in five of six runs. The detailed router does not repeat on
-  equal inputs at one thread count. A fourth build (r21b, with the
-  shift-mode cross margin at 48 ps, not taken) read -6.8 ps of
-  shift-mode hold at SS on the input csi_data[3] and +1.1 ps of flat
-  setup, so the spread between builds is wider than three tops show. It
-  stands in `signoff/pending`.
+* The top's detailed route does not repeat on equal inputs at one thread
+  count (see above; record r21). Its spread was measured on three routes
+  only. A shift-mode stage result changed by a wider margin (r21b, not
+  taken) moved the shift-mode hold at SS of the input csi_data[3] 12 ps
+  past r20's worst input and flat setup to +1.1 ps, so the top's
+  shift-mode hold at SS (+6.1 ps) and flat setup (+9.0 ps) have little
+  room for a change of the tree or the shift-mode stage.
 * The top's ECO stage swaps thresholds first, then repairs hold (with
   delay cells), slew and capacitance with new cells and routes their nets
   again in one incremental detailed route of the whole top, about 20
