@@ -27,7 +27,7 @@ byte for byte (record r21); no release run was made of them.
 
 * csm_part: `SIGNOFF PASS`, 28 checks pass. Setup +23.6 ps at SS, hold
   +7.0 ps at FF, IR drop 0.35%, 44.72 mW at the workload. Its routed
-  database is byte for byte that of runs r18 to r20.
+  database is byte for byte the same in runs r18 to r22.
 * csm_top: `SIGNOFF PASS`, 29 checks pass. Setup +12.9 ps at SS, hold
   +9.2 ps at FF and +6.1 ps in shift mode at SS, port skew 20.7 ps at FF
   (limit 45.2 ps), IR drop 2.12%, 201.58 mW at the workload.
