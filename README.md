@@ -42,7 +42,10 @@ project's own checks, fails at both levels. It meets its goal for R (100%)
 but not for C (66.2% in the partition, 67.1% at the top, against 90% of
 nets), after three fits; the error follows the coupling density around a
 net, which a value per layer cannot follow. It stands in `signoff/pending`
-with its cause, beside the cell counts over the plan's estimate.
+with its cause, beside the cell counts over the plan's estimate and the
+stage margins of the plan that `make margins` reports as missed (12 of 16
+met at the top, 14 of 16 in the partition; the placement setup margin at
+both levels, among them).
 
 Release 1.1 builds the top's clock distribution as the plan gives it
 (MEKBUDA-CSM plan, section 3.3): an H-tree from the clock root to the four
