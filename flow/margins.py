@@ -237,8 +237,8 @@ class Report:
             self.title = match[3].lstrip(", ")
         self.lines = lines
 
-    def figure(self, label, tail, description):
-        """The values on the line that starts with label, as floats."""
+    def figure(self, label, tail, description, convert=True):
+        """The values on the line that starts with label, as floats (or as text)."""
         if self.lines is None:
             return None
         hits = [(number, line.strip()) for number, line in enumerate(self.lines, 1)
@@ -257,6 +257,8 @@ class Report:
             self.errors.add(self.path, f"{len(read)} lines '{description}' (lines {numbers})")
             return None
         number, line, match = read[0]
+        if not convert:
+            return list(match.groups())
         values = [float(value) for value in match.groups()]
         if any(abs(value) >= NO_PATH_PS for value in values):
             self.errors.add(self.path, f"line {number}: '{line}' holds no timed path")
@@ -317,6 +319,7 @@ class Row:
         self.before = {}
         self.signoff = {}
         self.ran = {}
+        self.classes = None
 
 
 def stage_rows(level, stages, signoff_path, errors, notes):
@@ -359,6 +362,16 @@ def stage_rows(level, stages, signoff_path, errors, notes):
     classes = [first(shift.figure(f"{kind} hold margin, ps", r"(\d+)", f"{kind} hold margin, ps N"))
                for kind in ("base", "cross", "port")]
     current.ran = {"hold": None if None in classes else tuple(int(value) for value in classes)}
+    # Worst slack of each class of path at SS and FF; "none" stands for no
+    # path of the class under the highest margin, which then meets them all.
+    worst = {}
+    for kind in CLASSES:
+        values = shift.figure(f"{kind} hold WNS at SS, FF, ps", r"(-?\d+\.\d+|none)\s+(-?\d+\.\d+|none)",
+                              f"{kind} hold WNS at SS, FF, ps SS FF", convert=False)
+        if values is not None:
+            read = [float("inf") if value == "none" else float(value) for value in values]
+            worst[kind] = min(read)
+    current.classes = worst if len(worst) == len(CLASSES) else None
 
     # Global route, first route and after repair
     route = Report(stages / "5_2_route.rpt", "routing of", level, errors)
@@ -428,19 +441,21 @@ def margin_text(margin):
     return str(margin)
 
 
-def judge(slack, margin):
+def judge(slack, margin, classes=None):
     if margin is None:
         return NOT_CHECKED
+    if isinstance(margin, tuple):
+        # A margin by class is judged on each class's worst slack.
+        if classes is None:
+            return NOT_REPORTED
+        return "yes" if all(classes[kind] >= value for kind, value in zip(CLASSES, margin)) else "no"
     if slack is None:
         return NOT_REPORTED
-    if isinstance(margin, tuple):
-        if slack >= max(margin):
-            return "yes"
-        return "no" if slack < margin[0] else "base only"
     return "yes" if slack >= margin else "no"
 
 
 CLASS_NAMES = ("base_margin", "cross_margin", "port_margin")
+CLASSES = ("base", "cross", "port")
 
 
 def compare(level, plan, plan_path, flow_dir, errors, comparison):
@@ -495,7 +510,15 @@ def fill(rows, plan, level, errors, notes, plan_path):
             continue
         for index, side in enumerate(("setup", "hold")):
             row.margin[side] = None if pair[index] is None else pair[index][level]
-            row.met[side] = judge(row.slack[side], row.margin[side])
+            row.met[side] = judge(row.slack[side], row.margin[side], row.classes)
+            # The plan holds the result of the ECO stage to the detailed
+            # route's margins; the routed figures before it show the drift.
+            if row.stage == "detailed route" and row.met[side] in ("yes", "no"):
+                row.met[side] = "before ECO"
+        if row.classes is not None:
+            text = ", ".join(f"{kind} {'no path under the highest margin' if value == float('inf') else number(value) + ' ps'}"
+                             for kind, value in row.classes.items())
+            notes.append(f"The {row.stage} stage's worst hold by class of path, of SS and FF: {text}.")
         for side, ran in row.ran.items():
             written = row.margin[side]
             if isinstance(written, tuple) and not isinstance(ran, tuple):
@@ -570,21 +593,22 @@ def write_outputs(level, rows, comparison, notes, sources, out_dir):
     misses = []
     for row in counted:
         for side in ("setup", "hold"):
-            if row.met.get(side) not in ("no", "base only"):
+            if row.met.get(side) != "no":
                 continue
             name = row.stage if row.stage == "shift hold" else f"{row.stage} {side}"
             misses.append(name + (f" ({row.mode})" if row.stage == "sign-off" else ""))
-    judged = sum(1 for row in counted for side in ("setup", "hold") if row.met.get(side) in ("yes", "no", "base only"))
+    judged = sum(1 for row in counted for side in ("setup", "hold") if row.met.get(side) in ("yes", "no"))
     lines.append(f"{judged - len(misses)} of {judged} judged figures meet their margins"
                  + (f", missed: {'; '.join(misses)}" if misses else ""))
     lines += [
         "",
         "A drift from before is taken from the last earlier figure of the same mode, and a drift to",
-        "sign-off against sign-off's figure of that mode. The detailed route, ECO and final rows are",
-        "held to the plan's detailed route (ECO stage) margins. A shift-mode margin of three figures",
-        "gives the base, cross and port margins. There, 'base only' means that the worst slack meets",
-        "the base margin but not the cross or port margin, and the report does not say which kind of",
-        "path it is on.",
+        "sign-off against sign-off's figure of that mode. The ECO and final rows are held to the",
+        "plan's detailed route (ECO stage) margins, which the plan sets for the routed database once",
+        "the ECO stage has repaired it; the detailed route row shows the routed database before that",
+        "stage, for its drift, and is not judged ('before ECO'). A shift-mode margin of three figures",
+        "gives the base, cross and port margins, each judged on the worst slack of its class of path",
+        "at SS and FF, as the stage's report gives them (see the notes).",
         "",
         "plan against flow scripts, ps",
         "",

@@ -90,6 +90,20 @@ else
     "$folder" "$signoff" doc/plan.rst
 fi
 
+# The shift-mode stage's line of the cross class is gone, so that class
+# cannot be judged.
+folder=$(linked no_class_line)
+rm "$folder/5_1_shift.rpt"
+grep -v -E '^cross hold WNS at SS, FF, ps ' "$stages/5_1_shift.rpt" > "$folder/5_1_shift.rpt"
+touch -r "$stages/5_1_shift.rpt" "$folder/5_1_shift.rpt"
+if [ $(($(wc -l < "$stages/5_1_shift.rpt") - $(wc -l < "$folder/5_1_shift.rpt"))) -ne 1 ]; then
+  echo "FAIL no_class_line: the case did not remove exactly one line from $stages/5_1_shift.rpt"
+  failed=$((failed + 1))
+else
+  check no_class_line fail "5_1_shift.rpt: no line 'cross hold WNS at SS, FF, ps SS FF'" \
+    "$folder" "$signoff" doc/plan.rst
+fi
+
 # The plan's clock-tree setup margin is 25 ps, the script's 27 ps.
 check plan_mismatch fail "sets the setup margin of $level to 27 ps, but tests/cases/margins_plan_mismatch.rst gives 25" \
   "$stages" "$signoff" tests/cases/margins_plan_mismatch.rst

@@ -179,6 +179,40 @@ proc register_root {pin} {
   return [tree_root $clock]
 }
 
+# The class of a hold path: "port" from an input port into a tree behind the
+# scan delay chain or into a partition, "cross" from another port or tree or
+# into a port or a partition, "base" between registers of one tree.
+proc hold_class {path} {
+  set end   [get_property $path endpoint]
+  set begin [get_property $path startpoint]
+  set end_root   [register_root $end]
+  set start_root [register_root $begin]
+  if {$start_root eq "" && ($end_root in $::delayed_roots || [on_partition $end])} {
+    return port
+  }
+  if {$end_root eq "" || $start_root eq "" || $start_root ne $end_root} {
+    return cross
+  }
+  return base
+}
+
+# Worst hold slack of each class at each corner, over the paths under limit
+# ps; a class without such a path reads "none".
+proc class_slacks {limit} {
+  set worst [dict create]
+  foreach corner {ss ff} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max $limit] {
+      set key [hold_class $path]/$corner
+      set slack [get_property $path slack]
+      if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+        dict set worst $key $slack
+      }
+    }
+  }
+  return $worst
+}
+
 proc shift_hold {} {
   list \
     [expr {[sta::worst_slack_scene ss min] * 1e12}] \
@@ -234,14 +268,12 @@ if {$repair && min($ss_before, $ff_before) < $top_margin} {
     foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
                     -endpoint_path_count 1 -slack_max $top_margin] {
       set end   [get_property $path endpoint]
-      set begin [get_property $path startpoint]
       set slack [get_property $path slack]
       set name  [get_full_name $end]
-      set end_root   [register_root $end]
-      set start_root [register_root $begin]
-      if {$start_root eq "" && ($end_root in $delayed_roots || [on_partition $end]) && $slack < $port_margin} {
+      set class [hold_class $path]
+      if {$class eq "port" && $slack < $port_margin} {
         dict set ports $name $end
-      } elseif {($end_root eq "" || $start_root eq "" || $start_root ne $end_root) && $slack < $cross_margin} {
+      } elseif {$class ne "base" && $slack < $cross_margin} {
         dict set cross $name $end
       } else {
         lappend others $end
@@ -297,6 +329,7 @@ if {$repair && min($ss_before, $ff_before) < $top_margin} {
   estimate_parasitics -placement
 }
 lassign [shift_hold] ss_after ff_after ss_tns_after ff_tns_after
+set class_worst [class_slacks $top_margin]
 set added [expr {[llength [$block getInsts]] - $cells_before}]
 puts [format "shift_hold: after, hold WNS %.1f ps at SS, %.1f ps at FF, %d cells added" $ss_after $ff_after $added]
 
@@ -316,6 +349,15 @@ puts $report [format "%-30s %10.1f %10.1f" "hold TNS at FF, ps" $ff_tns_before $
 puts $report [format "%-30s %10d" "base hold margin, ps" $base_margin]
 puts $report [format "%-30s %10d" "cross hold margin, ps" $cross_margin]
 puts $report [format "%-30s %10d" "port hold margin, ps" $port_margin]
+foreach class {base cross port} {
+  set values {}
+  foreach corner {ss ff} {
+    lappend values [expr {[dict exists $class_worst $class/$corner]
+                          ? [format %.1f [dict get $class_worst $class/$corner]] : "none"}]
+  }
+  puts $report [format "%-30s %10s %10s" "$class hold WNS at SS, FF, ps" {*}$values]
+}
+puts $report [format "%-30s %10d" "classes timed under, ps" $top_margin]
 puts $report [format "%-30s %10d" "cross endpoints repaired" $cross_count]
 puts $report [format "%-30s %10d" "port endpoints repaired" $port_count]
 puts $report [format "%-30s %10d" "clock-gate arcs freed" $freed_arcs]
