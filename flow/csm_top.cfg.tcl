@@ -160,12 +160,6 @@ set tap_distance        25.0
 set place_slew_margin    40
 set route_slew_margin    40
 
-# Setup repair at global route aims this many ps above the stage's margin:
-# aimed at the margin, the top's repair reached +40.1 ps and the last
-# legalization left +38.9 ps against 40 (run r22). The partition, which met
-# its margin there, keeps no allowance.
-set route_repair_allowance 3
-
 # The route stage times the clock nets with the tree stage's estimate, not
 # the global routes' layer values, which read them 29 to 36 ps late (record
 # r17; flow/route.tcl, clock parasitics). The partition keeps the layer

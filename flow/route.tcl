@@ -171,12 +171,9 @@ route_globally -end_incremental
 estimate_routes
 
 # Legalization and the rerouted nets cost some of what repair gains, so
-# repair runs twice, each time on the routes of the round before, and aims
-# route_repair_allowance ps (the level's settings) above the margin for the
-# legalization after the last round.
-set repair_aim [expr {$setup_margin + ([info exists ::route_repair_allowance] ? $::route_repair_allowance : 0)}]
+# repair runs twice, each time on the routes of the round before.
 foreach round {1 2} {
-  repair_timing -setup -setup_margin $repair_aim -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
 
   global_route -start_incremental
