@@ -15,8 +15,18 @@ set faults  {}
 set misses  {}
 set lines   {}
 
-# Setup is judged at SS and hold at FF. TT serves the skew alone.
+# Setup is judged at SS and hold at FF, unless CHECK names the check: hold
+# at SS as well, where sign-off read a shift-mode hold miss that FF did not
+# show (run r23). TT serves the skew alone.
 set check [dict get {SS setup FF hold TT none} $corner]
+if {[info exists ::env(CHECK)] && $::env(CHECK) ne ""} {
+  set check $::env(CHECK)
+  if {$check ni {setup hold}} {
+    puts "\[ERROR\] flat_timing $mode $corner: CHECK is $check, not setup or hold"
+    exit 1
+  }
+  append name _$check
+}
 if {[info exists ::env(SKEW_ONLY)] && $::env(SKEW_ONLY)} {
   set check none
 }
@@ -549,4 +559,4 @@ if {$misses ne {}} {
   fail {*}$misses
 }
 write_report
-puts "flat_timing $mode $corner: passed"
+puts "flat_timing $mode $corner $check: passed"

@@ -26,22 +26,24 @@ FLAT_BLOCK_NETLIST ?= $(BUILD)/signoff/csm_part/layout/final.v
 FLAT_BLOCK_SPEF    ?= $(BUILD)/signoff/csm_part/parasitics/%.spef
 endif
 
-# One sta session for each mode and corner, as sign-off times them. The TT
-# session measures the skew only. Each session is single-threaded, so
+# One sta session for each mode and corner, as sign-off times them: setup
+# at SS, hold at FF, and hold at SS in a session named with its check. The
+# TT session measures the skew only. Each session is single-threaded, so
 # make -j4 runs four at a time.
-FLAT_SESSIONS := func_SS func_FF func_TT shift_SS shift_FF
-FLAT_CHECKED  := func_SS func_FF shift_SS shift_FF
+FLAT_SESSIONS := func_SS func_FF func_TT shift_SS shift_FF func_SS_hold shift_SS_hold
+FLAT_CHECKED  := func_SS func_FF func_SS_hold shift_SS shift_FF shift_SS_hold
 SKEW_CORNERS  := SS FF TT
 
 # A session always succeeds here and leaves its exit status behind, so that
 # every session runs and the reports show each result.
 $(FLAT)/%.status: reports-force
 	@mkdir -p $(FLAT)
-	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); check=$(word 3,$(subst _, ,$*)); \
+	skew=$$([ $$mode = func ] && [ -z "$$check" ] && echo 1 || echo 0); \
 	rm -f $(FLAT)/flat_$*.rpt $(FLAT)/flat_$*.row; \
-	if [ $$mode = func ]; then rm -f $(FLAT)/skew_$$corner.rpt $(FLAT)/skew_$$corner.row; fi; \
-	echo "flat timing: $$mode mode at $$corner, log in $(FLAT)/flat_$*.log"; \
-	env MODE=$$mode CORNER=$$corner SKEW=$$([ $$mode = func ] && echo 1 || echo 0) \
+	if [ $$skew = 1 ]; then rm -f $(FLAT)/skew_$$corner.rpt $(FLAT)/skew_$$corner.row; fi; \
+	echo "flat timing: $$mode mode at $$corner$${check:+, $$check}, log in $(FLAT)/flat_$*.log"; \
+	env MODE=$$mode CORNER=$$corner CHECK=$$check SKEW=$$skew \
 	  TOP=csm_top BLOCK=csm_partition TECH_DIR=$(TECH) OUT_DIR=$(FLAT) \
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(subst %,$$corner,$(FLAT_TOP_SPEF)) \
 	  BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) BLOCK_SPEF=$(subst %,$$corner,$(FLAT_BLOCK_SPEF)) \
@@ -60,7 +62,9 @@ flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session).status)
 	    if [ -f $(FLAT)/flat_$$session.row ]; then \
 	      set -- $$(cat $(FLAT)/flat_$$session.row); \
 	    else \
-	      set -- $${session%_*} $${session#*_} - - - -; \
+	      set -- $$(echo $$session | tr _ ' '); \
+	      if [ $$# = 2 ]; then set -- $$1 $$2 -; fi; \
+	      set -- "$$@" - - -; \
 	    fi; \
 	    row=$$(printf '%-6s %-6s %-6s %10s %12s %9s' "$$@"); \
 	    if [ "$$(cat $(FLAT)/$$session.status)" = 0 ]; then result=passed; \
@@ -92,7 +96,7 @@ flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session).status)
 	    cat $(FLAT)/skew_$$corner.rpt 2>/dev/null || echo "skew at $$corner: no report, see flat/flat_func_$$corner.log"; \
 	  done; \
 	} > $(REPORTS)/clock_skew.rpt
-	@sed -n '3,7p' $(REPORTS)/flat_timing.rpt
+	@sed -n '3,9p' $(REPORTS)/flat_timing.rpt
 	@echo
 	@sed -n '3,6p' $(REPORTS)/clock_skew.rpt
 	@failed=0; \

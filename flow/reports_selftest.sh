@@ -80,7 +80,7 @@ if [ "$group" = flat ] || [ "$group" = all ]; then
     echo "FAIL flat: the cases need a routed partition, \"$netlist\" and \"$spef\""
     failed=$((failed + 1))
   else
-    check flat_good pass "flat_timing func SS: passed" flat flat_good "$spef"
+    check flat_good pass "flat_timing func SS setup: passed" flat flat_good "$spef"
 
     check flat_missing_spef fail "missing input $scratch/absent.spef" \
       flat flat_missing_spef "$scratch/absent.spef"
