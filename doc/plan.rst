@@ -688,7 +688,14 @@ reference.
      - not checked
      - The clock tree and routing can cost up to 5% of the period, through
        skew and through detours that the placement estimate does not see.
-       Hold is left to the stages with a built tree.
+       Hold is left to the stages with a built tree. The placement stage's
+       repair aims at 0 ps, and the top does not hold this margin (-34.1 ps
+       in run r22, on the readback chains from the west end to the spine
+       station, which the later stages repair). Repair aimed at 45 ps met
+       it at both levels, but the top's clock-tree and global-route stages
+       then missed their margins on the clock gates' enables, whose clock
+       comes about 120 ps ahead of the registers' and which ideal clocks
+       hide (three attempts, record r23).
    * - clock tree
      - 3% (27 ps)
      - 12 ps in csm_part, 6 ps in csm_top
@@ -740,7 +747,11 @@ reference.
        reads the clock gates without the scan-enable condition on their
        clock arcs, as sign-off does, or the registers behind them go
        untimed in shift mode. The functional setup and hold that the new
-       buffers may touch are repaired again at global route.
+       buffers may touch are repaired again at global route. That repair
+       times the functional mode only and can make the new buffers fast
+       again: aimed 3 ps above its margin, it swapped the five hold buffers
+       of csi_data[3] to the fast flavour, and sign-off read -13.6 ps of
+       shift-mode hold at SS there (record r23).
    * - global route
      - 18 ps in csm_part, 40 ps in csm_top
      - 12 ps in csm_part, 16 ps in csm_top

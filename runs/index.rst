@@ -64,6 +64,12 @@ r19    7862ae8*    csm_top   ECO          +14.3      n/r       +6.2    0        
 r20    7862ae8     csm_part  sign-off     +23.6      0         +7.0    0         0      38,220    5,396 / 14,475
 r20    7862ae8     csm_top   glob. route  +38.9      0         +16.0   0         n/r    n/r       n/r
 r20    7862ae8     csm_top   sign-off     +11.5      0         +5.2    0         0      27,040    3,663 / 78,114
+r22    8188d70     csm_part  sign-off     +23.6      0         +7.0    0         0      38,220    5,396 / 14,475
+r22    8188d70     csm_top   glob. route  +38.9      0         +16.0   0         n/r    n/r       n/r
+r22    8188d70     csm_top   sign-off     +12.9      0         +6.1    0         0      27,043    3,663 / 78,114
+r23    4bba0e0     csm_part  sign-off     +23.6      0         +7.0    0         0      38,220    5,396 / 14,475
+r23    4bba0e0     csm_top   glob. route  +42.2      0         +16.0   0         n/r    n/r       n/r
+r23    4bba0e0     csm_top   sign-off     +14.1      0         -13.6   0         0      27,042    3,664 / 78,114
 =====  ==========  ========  ===========  =========  ========  ======  ========  =====  ========  ========================
 
 n/r: not reached by the run. +: the RTL of that commit with the back-end
@@ -106,6 +112,7 @@ Run r16's top hold is likewise the worst of both modes (shift mode at SS).
 * r20_make_signoff.rst: release 1.1, make signoff of 7862ae8; SIGNOFF PASS at both levels, every clock target met, the top's setup +11.5 ps with no ECO swap; open: RC correlation on C, the top's functional hold 1.3 ps under release 1.0's; the top's build does not repeat from placement on.
 * r21_eco_hold_spread.rst: the top's hold repaired at the ECO stage with delay cells (r21a on r20: functional hold +6.0 to +9.2 ps at FF, flat +7.0 ps), the spread of the figures over three routed tops, and a cross margin of 48 ps in shift mode (r21b, not taken: -6.8 ps on an input at SS).
 * r22_make_signoff.rst: release 1.1, make signoff of 8188d70; SIGNOFF PASS at both levels, every clock target met, no sign-off figure under release 1.0's (top setup +12.9 ps, functional hold +9.2 ps, shift-mode hold +6.1 ps; flat +9.0 / +7.0 ps); open: RC correlation on C, the spread between builds of the top.
+* r23_make_signoff.rst: make signoff of 4bba0e0; the partition signs off as in r22, the top fails shift-mode hold at SS by 13.6 ps on csi_data[3], whose hold buffers the route stage's setup repair (aimed 3 ps higher, taken back) had made fast; three attempts at the plan's placement margin, none taken; flat timing judges hold at SS.
 * r10_top_shift_taps.rst: the top rebuilt with register arrays mapped word by word, shift-mode hold repair, repeated port taps and threshold swaps in its ECO stage.
 
 runs/signoff.csv holds the main figures of both levels' r22 sign-off. It is written by ``signoff run NAME.toml --record``

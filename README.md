@@ -20,10 +20,20 @@ signed off each with `--record`, ran the test-mode run on both final
 netlists and the project's checks and wrote the hand-off views, with no
 stage run by hand (2 h 15 min). The figures in this README come from that
 run unless another is named. The commits after 8188d70 change the
-documents, the run records, signoff/pending and a comment in
-flow/backend.mk, and the order in which the clock-tree stage takes its
-trees' roots (by database id), which builds r22's clock-tree database
-byte for byte (record r21); no release run was made of them.
+documents, the run records, signoff/pending, the margins report and the
+shift-mode stage's report (which now gives the worst hold of each class of
+path), and the order in which the clock-tree stage takes its trees' roots
+(by database id), which builds r22's clock-tree database byte for byte
+(record r21). None of them changes a stage's database of r22.
+
+A clean `RECORD=1 make signoff THREADS=12` of commit 4bba0e0 (run r23,
+record `runs/r23_make_signoff.rst`), whose route stage aimed the top's
+setup repair 3 ps above its margin, did **not** sign off the top: the
+repair swapped the five hold buffers on csi_data[3] to the fast
+flavour, and sign-off read -13.6 ps of shift-mode hold at SS there (r22:
++36.9 ps). The partition and the top up to the shift-mode stage came out
+byte for byte as in r22. That change was taken back, so the build of the
+current commit is r22's; no clean run of it was made after r23.
 
 * csm_part: `SIGNOFF PASS`, 28 checks pass. Setup +23.6 ps at SS, hold
   +7.0 ps at FF, IR drop 0.35%, 44.72 mW at the workload. Its routed
@@ -42,10 +52,15 @@ project's own checks, fails at both levels. It meets its goal for R (100%)
 but not for C (66.2% in the partition, 67.1% at the top, against 90% of
 nets), after three fits; the error follows the coupling density around a
 net, which a value per layer cannot follow. It stands in `signoff/pending`
-with its cause, beside the cell counts over the plan's estimate and the
-stage margins of the plan that `make margins` reports as missed (12 of 16
-met at the top, 14 of 16 in the partition; the placement setup margin at
-both levels, among them).
+with its cause, beside the cell counts over the plan's estimate, the
+stage margins of the plan that are missed (placement setup at both levels,
+where three attempts lost more at the clock tree and global route than
+they gained, and the top's global-route setup, +38.9 ps against 40 ps),
+and the top's shift-mode hold on inputs whose functional setup is tight,
+which the route stage's functional repair can take away (run r23). `make
+margins` now judges each class of shift-mode path against its own margin
+and holds the ECO stage's result, not the routed database before it, to
+the detailed route's margins.
 
 Release 1.1 builds the top's clock distribution as the plan gives it
 (MEKBUDA-CSM plan, section 3.3): an H-tree from the clock root to the four
@@ -64,12 +79,19 @@ release 1.0 (run r16) are given below.
 | core_clk skew across levels, SS / TT / FF | 76.9 / 82.5 / 90.4 ps | 52.9 / 48.8 / 56.9 ps | 80 ps    | yes |
 | Port skew at FF (limit 45.2 ps)          | 41.5 ps              | 20.7 ps              | 40.2 ps    | yes |
 | Flat shift-mode hold (FF)                | +2.1 ps              | +7.0 ps              | +5 ps      | yes |
+| Flat shift-mode hold (SS)                | n/r                  | +3.4 ps              | +5 ps      | no  |
 | Top shift-mode hold, worst corner        | +2.6 ps (SS)         | +6.1 ps (SS)         | +5 ps      | yes |
 | Top setup (SS)                           | +5.1 ps              | +12.9 ps             | +5.1 ps    | yes |
 | Top functional hold (FF)                 | +7.3 ps              | +9.2 ps              | +7.3 ps    | yes |
 | Flat functional setup (SS)               | +4.2 ps              | +9.0 ps              | +4.2 ps    | yes |
 | Flat functional hold (FF)                | +7.0 ps              | +7.0 ps              | +7.0 ps    | yes |
 | Partition setup / hold                   | +23.6 / +7.0 ps      | +23.6 / +7.0 ps      | held       | yes |
+
+Flat shift-mode hold at SS was first measured after r23, by the flat
+timing of commit f338e8a on r22's layout: the input csi_data[44] into
+u_ingress.stage1_data[33] reads +3.4 ps there, 9.6 ps under the top's own
+sign-off, and misses the +5 ps aimed for (signoff/pending, row
+shift_hold_inputs).
 
 The top's functional hold was the one figure of release 1.1's first
 build (run r20, commit 7862ae8) under release 1.0's: +6.0 ps at FF on a
@@ -155,7 +177,7 @@ listed below.
 | core_clk skew                            | <= 100 ps            | across both levels 52.9 ps SS, 48.8 ps TT, 56.9 ps FF | r22, make flat-timing |
 | Static IR drop                           | 0.5% part, 2.5% top  | partition 0.35%, top 2.12%            | r22 sign-off            |
 | RC correlation                           | 10% for 90% of nets  | partition R 100%, C 66.2%; top R 100%, C 67.1% | r22, make rc-correlation |
-| Flat timing across both levels           | no violation         | setup +9.0 ps; hold +7.0 ps (functional), +7.0 ps (shift) | r22, make flat-timing |
+| Flat timing across both levels           | no violation         | setup +9.0 ps; hold +7.0 ps (functional), +7.0 ps (shift) at FF, +25.6 and +3.4 ps at SS | r22; hold at SS by make flat-timing of f338e8a on r22's layout |
 
 KEPT, the number of kept entries and lanes per subband-layer, is 12, the
 smallest allowed, and the partition is still 39% above its estimated size;
@@ -202,6 +224,13 @@ Known weaknesses of the verification:
   past r20's worst input and flat setup to +1.1 ps, so the top's
   shift-mode hold at SS (+6.1 ps) and flat setup (+9.0 ps) have little
   room for a change of the tree or the shift-mode stage.
+* The route and ECO stages repair in the functional mode only, so their
+  setup repair can make the shift-mode hold buffers of an input fast
+  again: in run r23, with the route stage's repair aimed 3 ps higher, it
+  did so on csi_data[3], and sign-off read -13.6 ps of shift-mode hold at
+  SS. The project's flat timing judged hold at FF only and passed r23; it
+  now judges hold at SS too, fails r23 (-20.7 ps) and reads r22's worst
+  input at +3.4 ps in shift mode at SS.
 * The top's ECO stage swaps thresholds first, then repairs hold (with
   delay cells), slew and capacitance with new cells and routes their nets
   again in one incremental detailed route of the whole top, about 20
