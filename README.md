@@ -20,7 +20,8 @@ signed off each with `--record`, ran the test-mode run on both final
 netlists and the project's checks and wrote the hand-off views, with no
 stage run by hand (2 h 15 min). The figures in this README come from that
 run unless another is named. The commits after 8188d70 change the
-documents, the run records, signoff/pending, the margins report and the
+documents, the run records, signoff/pending, the margins report, flat
+timing (which now judges hold at SS as well, and passes r22's layout), the
 shift-mode stage's report (which now gives the worst hold of each class of
 path), and the order in which the clock-tree stage takes its trees' roots
 (by database id), which builds r22's clock-tree database byte for byte
