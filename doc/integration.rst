@@ -372,7 +372,9 @@ utilization            47.53% placed, 49.59% final (part)               PASS
 The top's shift-mode hold at SS (+6.1 ps) has little to spare: r19's
 clock tree, which the clock-tree stage built once before it ordered its
 roots by database id, moved it by 7.1 ps and flat setup by 6.8 ps, while
-three routes of r22's tree stayed within 2.0 ps (records r21 and r22).
+four routes of r22's tree stayed within 2.0 ps (records r21, r22 and
+r24; r24, a clean run of a later commit with r22's build, signed off both
+levels again with top setup +12.4 ps and shift-mode hold +5.9 ps at SS).
 The open items are the C correlation at both levels and the cell counts
 over plan (36,207 placed cells in the partition and 22,954 of the top's
 own, against about 26,000 and 12,000 planned). Each is recorded in

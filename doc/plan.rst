@@ -837,9 +837,10 @@ flat hold at FF, both modes               +6.2 ps     +6.0 ps     +6.0 ps     0.
 skew across levels at FF                  58.1 ps     57.0 ps     56.5 ps     1.6 ps
 ========================================  ==========  ==========  ==========  ========
 
-The route alone (r20, its route run again, and the release run r22,
-whose shift-mode database is byte for byte r20's) moved the routed setup
-by 2.0 ps (+11.5 to +13.5 ps) and no other figure by more than 1.1 ps,
+The route alone (r20, its route run again, the release run r22 and run
+r24, whose shift-mode databases are byte for byte r20's) moved the routed
+setup by 2.0 ps (+11.5 to +13.5 ps) and no other figure by more than
+1.5 ps (record r24),
 and the margins of the detailed route stage cover that: the ECO stage keeps 5 ps of setup
 and 8 ps of hold at the top, and now repairs the top's hold, slew and
 capacitance with new cells, so a rebuild whose route lands elsewhere is

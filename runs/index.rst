@@ -70,6 +70,9 @@ r22    8188d70     csm_top   sign-off     +12.9      0         +6.1    0        
 r23    4bba0e0     csm_part  sign-off     +23.6      0         +7.0    0         0      38,220    5,396 / 14,475
 r23    4bba0e0     csm_top   glob. route  +42.2      0         +16.0   0         n/r    n/r       n/r
 r23    4bba0e0     csm_top   sign-off     +14.1      0         -13.6   0         0      27,042    3,664 / 78,114
+r24    aa7a2d3     csm_part  sign-off     +23.6      0         +7.0    0         0      38,220    5,396 / 14,475
+r24    aa7a2d3     csm_top   glob. route  +38.9      0         +16.0   0         n/r    n/r       n/r
+r24    aa7a2d3     csm_top   sign-off     +12.4      0         +5.9    0         0      27,043    3,663 / 78,114
 =====  ==========  ========  ===========  =========  ========  ======  ========  =====  ========  ========================
 
 n/r: not reached by the run. +: the RTL of that commit with the back-end
@@ -113,9 +116,10 @@ Run r16's top hold is likewise the worst of both modes (shift mode at SS).
 * r21_eco_hold_spread.rst: the top's hold repaired at the ECO stage with delay cells (r21a on r20: functional hold +6.0 to +9.2 ps at FF, flat +7.0 ps), the spread of the figures over three routed tops, and a cross margin of 48 ps in shift mode (r21b, not taken: -6.8 ps on an input at SS).
 * r22_make_signoff.rst: release 1.1, make signoff of 8188d70; SIGNOFF PASS at both levels, every clock target met, no sign-off figure under release 1.0's (top setup +12.9 ps, functional hold +9.2 ps, shift-mode hold +6.1 ps; flat +9.0 / +7.0 ps); open: RC correlation on C, the spread between builds of the top.
 * r23_make_signoff.rst: make signoff of 4bba0e0; the partition signs off as in r22, the top fails shift-mode hold at SS by 13.6 ps on csi_data[3], whose hold buffers the route stage's setup repair (aimed 3 ps higher, taken back) had made fast; three attempts at the plan's placement margin, none taken; flat timing judges hold at SS.
+* r24_make_signoff.rst: make signoff of aa7a2d3, the build of release 1.1 with later reports; SIGNOFF PASS at both levels with r22's figures within 1.5 ps (top setup +12.4 ps, shift-mode hold +5.9 ps, flat setup +10.5 ps), a fourth route of r22's shift-mode database and the spread over four routes, and a probe of multi-mode repair that OpenROAD's timer could not serve.
 * r10_top_shift_taps.rst: the top rebuilt with register arrays mapped word by word, shift-mode hold repair, repeated port taps and threshold swaps in its ECO stage.
 
-runs/signoff.csv holds the main figures of both levels' r22 sign-off. It is written by ``signoff run NAME.toml --record``
+runs/signoff.csv holds the main figures of both levels' r24 sign-off. It is written by ``signoff run NAME.toml --record``
 and is not edited by hand. The r09 sign-off row gives the worst hold of
 either mode (shift mode at FF); its functional hold is -5.4 ps. Run r10's
 sign-off was made without --record, so its record check failed on the

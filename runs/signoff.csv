@@ -20,11 +20,11 @@ csm_top,core_area_um2,78114.5
 csm_top,die_area_um2,78980.6
 csm_top,excepted_endpoints,120
 csm_top,exceptions,13
-csm_top,hold_slack_ns,0.006119
+csm_top,hold_slack_ns,0.005856
 csm_top,max_delays_ns,0.90422
 csm_top,period_ns,0.90422
 csm_top,power_mw,201.583
-csm_top,setup_slack_ns,0.012946
+csm_top,setup_slack_ns,0.012426
 csm_top,synth_cells,16644
 csm_top,timed_endpoints,15387
-csm_top,wire_length_um,257471
+csm_top,wire_length_um,257458

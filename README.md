@@ -33,12 +33,24 @@ setup repair 3 ps above its margin, did **not** sign off the top: the
 repair swapped the five hold buffers on csi_data[3] to the fast
 flavour, and sign-off read -13.6 ps of shift-mode hold at SS there (r22:
 +36.9 ps). The partition and the top up to the shift-mode stage came out
-byte for byte as in r22. That change was taken back, so the build of the
-current commit is r22's; no clean run of it was made after r23.
+byte for byte as in r22. That change was taken back.
+
+A clean `RECORD=1 make signoff THREADS=12` of commit aa7a2d3 (run r24,
+record `runs/r24_make_signoff.rst`, 2 h 15 min), whose build is r22's
+with the later reports, gave `SIGNOFF PASS` at both levels and the same
+24 passing and 2 failing steps as r22. The partition and the top up to
+its global route came out as in r22 (the same databases byte for byte to
+the shift-mode stage; the same netlist, placement and route guides at
+global route), and the detailed route differed, as it does between runs
+(below): top setup +12.4 ps at SS, functional hold +9.2 ps at FF,
+shift-mode hold +5.9 ps at SS, port skew 20.3 ps at FF, flat setup
++10.5 ps, flat hold +7.0 ps at FF and +3.4 ps in shift mode at SS. Its
+figures stand beside r22's in the table below; runs/signoff.csv holds
+r24's rows. The release run r22 gave:
 
 * csm_part: `SIGNOFF PASS`, 28 checks pass. Setup +23.6 ps at SS, hold
   +7.0 ps at FF, IR drop 0.35%, 44.72 mW at the workload. Its routed
-  database is byte for byte the same in runs r18 to r22.
+  database is byte for byte the same in runs r18 to r24.
 * csm_top: `SIGNOFF PASS`, 29 checks pass. Setup +12.9 ps at SS, hold
   +9.2 ps at FF and +6.1 ps in shift mode at SS, port skew 20.7 ps at FF
   (limit 45.2 ps), IR drop 2.12%, 201.58 mW at the workload.
@@ -74,25 +86,28 @@ top's ECO stage repairs the hold that its threshold swaps leave with delay
 cells and routes their nets again (record r21). The clock figures against
 release 1.0 (run r16) are given below.
 
-| Figure                                   | r16                  | r22                  | Target     | Met |
-|------------------------------------------|----------------------|----------------------|------------|-----|
-| Partition pins' spread, SS / TT / FF     | 51.0 / n/r / 58.4 ps | 9.6 / 9.1 / 8.8 ps   | 15 ps      | yes |
-| core_clk skew across levels, SS / TT / FF | 76.9 / 82.5 / 90.4 ps | 52.9 / 48.8 / 56.9 ps | 80 ps    | yes |
-| Port skew at FF (limit 45.2 ps)          | 41.5 ps              | 20.7 ps              | 40.2 ps    | yes |
-| Flat shift-mode hold (FF)                | +2.1 ps              | +7.0 ps              | +5 ps      | yes |
-| Flat shift-mode hold (SS)                | n/r                  | +3.4 ps              | +5 ps      | no  |
-| Top shift-mode hold, worst corner        | +2.6 ps (SS)         | +6.1 ps (SS)         | +5 ps      | yes |
-| Top setup (SS)                           | +5.1 ps              | +12.9 ps             | +5.1 ps    | yes |
-| Top functional hold (FF)                 | +7.3 ps              | +9.2 ps              | +7.3 ps    | yes |
-| Flat functional setup (SS)               | +4.2 ps              | +9.0 ps              | +4.2 ps    | yes |
-| Flat functional hold (FF)                | +7.0 ps              | +7.0 ps              | +7.0 ps    | yes |
-| Partition setup / hold                   | +23.6 / +7.0 ps      | +23.6 / +7.0 ps      | held       | yes |
+| Figure                                   | r16                  | r22                  | r24                  | Target     | Met |
+|------------------------------------------|----------------------|----------------------|----------------------|------------|-----|
+| Partition pins' spread, SS / TT / FF     | 51.0 / n/r / 58.4 ps | 9.6 / 9.1 / 8.8 ps   | 9.6 / 9.1 / 8.8 ps   | 15 ps      | yes |
+| core_clk skew across levels, SS / TT / FF | 76.9 / 82.5 / 90.4 ps | 52.9 / 48.8 / 56.9 ps | 52.5 / 48.5 / 56.9 ps | 80 ps  | yes |
+| Port skew at FF (limit 45.2 ps)          | 41.5 ps              | 20.7 ps              | 20.3 ps              | 40.2 ps    | yes |
+| Flat shift-mode hold (FF)                | +2.1 ps              | +7.0 ps              | +7.0 ps              | +5 ps      | yes |
+| Flat shift-mode hold (SS)                | n/r                  | +3.4 ps              | +3.4 ps              | +5 ps      | no  |
+| Top shift-mode hold, worst corner        | +2.6 ps (SS)         | +6.1 ps (SS)         | +5.9 ps (SS)         | +5 ps      | yes |
+| Top setup (SS)                           | +5.1 ps              | +12.9 ps             | +12.4 ps             | +5.1 ps    | yes |
+| Top functional hold (FF)                 | +7.3 ps              | +9.2 ps              | +9.2 ps              | +7.3 ps    | yes |
+| Flat functional setup (SS)               | +4.2 ps              | +9.0 ps              | +10.5 ps             | +4.2 ps    | yes |
+| Flat functional hold (FF)                | +7.0 ps              | +7.0 ps              | +7.0 ps              | +7.0 ps    | yes |
+| Partition setup / hold                   | +23.6 / +7.0 ps      | +23.6 / +7.0 ps      | +23.6 / +7.0 ps      | held       | yes |
 
 Flat shift-mode hold at SS was first measured after r23, by the flat
 timing of commit f338e8a on r22's layout: the input csi_data[44] into
 u_ingress.stage1_data[33] reads +3.4 ps there, 9.6 ps under the top's own
 sign-off, and misses the +5 ps aimed for (signoff/pending, row
-shift_hold_inputs).
+shift_hold_inputs); r24's own flat timing reads the same. The shift-mode
+stage repairs such inputs until its estimate reads its port margin of
+60 ps, so the figure follows that margin and the estimate's loss to flat
+timing rather than the clocks (record r24, section 5).
 
 The top's functional hold was the one figure of release 1.1's first
 build (run r20, commit 7862ae8) under release 1.0's: +6.0 ps at FF on a
@@ -123,12 +138,14 @@ one of two trees (r19's once, r20's five times, r22's among them). It now
 orders them by database id, and so built r22's clock-tree database byte
 for byte from both of the placement stage's two results (one inverter
 turned in two runs of five, which the tree stage's legalization takes
-back); that change came after 8188d70 and has had no release run of its
-own. The detailed router still routes other wires from the same
-database at the same 12 threads: over three routes from one shift-mode
-database (r20, its route run again, and r22) it moved routed setup by
-2.0 ps and no other figure by more than 1.1 ps, within the detailed route
-stage's margins (MEKBUDA-CSM plan, section 12.1). r19's tree against
+back); that change came after 8188d70, and run r24 built r22's clock-tree
+database with it from a clean checkout. The detailed router still routes other wires from the same
+database at the same 12 threads: over four routes from one shift-mode
+database (r20, its route run again, r22 and r24) it moved routed setup by
+2.0 ps and no other figure by more than 1.5 ps, within the detailed route
+stage's margins (MEKBUDA-CSM plan, section 12.1). In r24 the global
+route repeated r22's netlist, placement and route guides exactly; the
+detailed route did not (record r24, section 2). r19's tree against
 r20's had moved the top's shift-mode hold at SS by 7.1 ps and flat setup
 by 6.8 ps, which no margin of the plan covers should the tree change. A
 trial that widened the shift-mode stage's cross margin to 48 ps on r20's
@@ -178,7 +195,7 @@ listed below.
 | core_clk skew                            | <= 100 ps            | across both levels 52.9 ps SS, 48.8 ps TT, 56.9 ps FF | r22, make flat-timing |
 | Static IR drop                           | 0.5% part, 2.5% top  | partition 0.35%, top 2.12%            | r22 sign-off            |
 | RC correlation                           | 10% for 90% of nets  | partition R 100%, C 66.2%; top R 100%, C 67.1% | r22, make rc-correlation |
-| Flat timing across both levels           | no violation         | setup +9.0 ps; hold +7.0 ps (functional), +7.0 ps (shift) at FF, +25.6 and +3.4 ps at SS | r22; hold at SS by make flat-timing of f338e8a on r22's layout |
+| Flat timing across both levels           | no violation         | setup +9.0 ps; hold +7.0 ps (functional), +7.0 ps (shift) at FF, +25.6 and +3.4 ps at SS | r22; hold at SS by make flat-timing of f338e8a on r22's layout; r24 alike (setup +10.5 ps) |
 
 KEPT, the number of kept entries and lanes per subband-layer, is 12, the
 smallest allowed, and the partition is still 39% above its estimated size;
@@ -219,8 +236,8 @@ Known weaknesses of the verification:
   only, apart from the port taps, and the shift-mode means are aligned at
   SS over the top's groups (review findings C2, C5, C12).
 * The top's detailed route does not repeat on equal inputs at one thread
-  count (see above; record r21). Its spread was measured on three routes
-  only. A shift-mode stage result changed by a wider margin (r21b, not
+  count (see above; records r21 and r24). Its spread was measured on four
+  routes only. A shift-mode stage result changed by a wider margin (r21b, not
   taken) moved the shift-mode hold at SS of the input csi_data[3] 12 ps
   past r20's worst input and flat setup to +1.1 ps, so the top's
   shift-mode hold at SS (+6.1 ps) and flat setup (+9.0 ps) have little
@@ -230,8 +247,11 @@ Known weaknesses of the verification:
   again: in run r23, with the route stage's repair aimed 3 ps higher, it
   did so on csi_data[3], and sign-off read -13.6 ps of shift-mode hold at
   SS. The project's flat timing judged hold at FF only and passed r23; it
-  now judges hold at SS too, fails r23 (-20.7 ps) and reads r22's worst
-  input at +3.4 ps in shift mode at SS.
+  now judges hold at SS too, fails r23 (-20.7 ps) and reads r22's and
+  r24's worst input at +3.4 ps in shift mode at SS. OpenROAD 26Q2's
+  scenes, which would time both modes in one repair, crashed its timer
+  on the two modes' input delays with reference pins (record r24,
+  section 4).
 * The top's ECO stage swaps thresholds first, then repairs hold (with
   delay cells), slew and capacitance with new cells and routes their nets
   again in one incremental detailed route of the whole top, about 20
