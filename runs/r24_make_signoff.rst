@@ -148,3 +148,46 @@ get fewer hold buffers on these inputs (reasoned, not run). A gain here
 means a larger port margin or a stage estimate nearer flat timing, both
 of which add hold buffers on inputs whose functional setup is tight
 (record r23). It stays open in signoff/pending.
+
+6 Trial: the partitions later against the top's registers
+==========================================================
+
+One trial, in a clone of d6487b9 with a copy of r24's build folder and
+one change that was not committed, tried to raise flat shift-mode hold at
+SS by the clocks (review finding C12): flat timing counts the shift-mode
+port budgets from a register in u_part1, about 10 ps before the top's own
+reference, because the tree stage sets the partitions' latest register,
+not their mean, at the top's balance point. The trial let the partition
+pins stand up to 20 ps (partition_lead, 10 ps as released) behind their
+goal. In r24's tree the pins were 14.7 ps behind it, so the tree stage
+no longer delayed the top's register tree (r24: one BUFx6f_ASAP7_75t_SL,
+18.1 ps), and the partitions' registers came 18 ps later against the
+top's. The top was built again from the clock-tree stage at 12 threads
+(``make final LEVEL=csm_top ECO=1``), signed off, and timed flat:
+
+================================================  ====================  ====================
+Figure                                            r24                   trial
+================================================  ====================  ====================
+clock tree setup / hold                           +27.0 / +6.0 ps       +27.1 / +6.0 ps
+global route setup / hold                         +38.9 / +16.0 ps      +38.7 / +16.0 ps
+routed setup, before / after the ECO stage        +12.7 / +12.4 ps      +10.5 / +11.0 ps
+csm_top sign-off                                  SIGNOFF PASS          SIGNOFF FAIL
+csm_top setup (SS) / functional hold (FF)         +12.4 / +9.2 ps       +11.0 / +8.2 ps
+csm_top shift-mode hold (SS)                      +5.9 ps               -22.4 ps (csi_data[3])
+core_clk skew across levels, SS / TT / FF         52.5 / 48.5 / 56.9    48.1 / 44.7 / 62.1
+partition pins' spread, SS / TT / FF              9.6 / 9.1 / 8.8 ps    10.8 / 10.3 / 10.0 ps
+flat functional setup (SS)                        +10.5 ps              +2.7 ps
+flat shift-mode hold (SS)                         +3.4 ps               -16.9 ps (csi_data[3])
+flat, csi_data[44] into stage1_data[33] (SS)      +3.4 ps               +9.3 ps
+flat, drain_toggle[0] into u_sync_drain0 (SS)     +5.9 ps               +0.5 ps
+================================================  ====================  ====================
+
+The inputs into the csi registers gained as reasoned (+3.4 to +9.3 ps on
+csi_data[44], +14.9 to +25.5 ps on marker_saved[22]), but the crossing
+from the core tree into the csi synchronizers lost 5.4 ps, flat
+functional setup lost 7.8 ps (u_part2/u_egress.wgt_data[42]), and the
+route stage's setup repair again swapped the five shift-mode hold
+buffers on csi_data[3] to the fast flavour, as in r23: the top's
+sign-off read -22.4 ps of shift-mode hold at SS there, and it also
+failed its electrical check on one pin (wire16438/A, 158.9 ps against
+150 ps, left by the ECO stage). The trial was not taken.

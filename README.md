@@ -107,7 +107,10 @@ sign-off, and misses the +5 ps aimed for (signoff/pending, row
 shift_hold_inputs); r24's own flat timing reads the same. The shift-mode
 stage repairs such inputs until its estimate reads its port margin of
 60 ps, so the figure follows that margin and the estimate's loss to flat
-timing rather than the clocks (record r24, section 5).
+timing (record r24, section 5). A trial by the clocks, with the
+partitions 18 ps later against the top's registers, took that path to
++9.3 ps but lost elsewhere and failed the top's sign-off on csi_data[3]
+as r23 did (record r24, section 6); it was not taken.
 
 The top's functional hold was the one figure of release 1.1's first
 build (run r20, commit 7862ae8) under release 1.0's: +6.0 ps at FF on a
