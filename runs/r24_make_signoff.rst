@@ -47,8 +47,7 @@ threads, after r20, r20's route stage run again (record r21) and r22. Over
 the four, with sign-off's extraction:
 
 ========================================  =========  =========  =========  =========  ========
-Figure                                    r20        r20, route r22        r24        Spread
-                                                     again
+Figure                                    r20        r20 again  r22        r24        Spread
 ========================================  =========  =========  =========  =========  ========
 flow, routed setup at SS                  +11.5 ps   +12.7 ps   +13.5 ps   +12.7 ps   2.0 ps
 top sign-off setup (SS)                   +11.5 ps   +12.7 ps   +12.9 ps   +12.4 ps   1.4 ps
@@ -58,7 +57,7 @@ flat setup (SS)                           +9.4 ps    +9.6 ps    +9.0 ps    +10.5
 skew across levels, FF                    57.0 ps    56.5 ps    56.9 ps    56.9 ps    0.5 ps
 ========================================  =========  =========  =========  =========  ========
 
-r20 and r20's route again were signed off before the ECO stage repaired
+r20 and r20 again (r20's route stage run again) were signed off before the ECO stage repaired
 hold with delay cells (record r21), so their functional hold is not in
 the table; r22 and r24 read +9.2 ps at FF. The spread stays within the
 detailed-route stage's margins of the plan (MEKBUDA-CSM plan, section
