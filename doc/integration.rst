@@ -248,13 +248,14 @@ without clock latency.
 6 Egress credit
 ===============
 
-wgt<g>_credit is a level, one per lane group. The block sends a beat only in
-a cycle after one in which it sampled the credit high. The receiver must lower
-the credit while at least 4 of its slots are still free, which covers the
-beats already in flight. No credit count is kept, so nothing needs restoring
-after a reset. With credit held high each lane group delivers a 26-beat
-weight packet every 32 core_clk cycles. Readback packets leave on lane group
-0 between weight packets (MEKBUDA-CSM interface specification, section 8.2).
+wgt<g>_credit is a level, one per lane group. The cycles in which the block
+may send a beat are given in the MEKBUDA-CSM interface specification,
+section 7.4. The receiver must lower the credit while at least 4 of its slots
+are still free, which covers the beats already in flight. No credit count is
+kept, so nothing needs restoring after a reset. With credit held high each
+lane group delivers a 26-beat weight packet every 32 core_clk cycles. Readback
+packets leave on lane group 0 between weight packets (MEKBUDA-CSM interface
+specification, section 8.2).
 
 7 Test
 ======

@@ -21,7 +21,7 @@ figure in this document is exact, so a reference model built from it is
 bit-exact with the RTL.
 
 The sizing parameter KEPT is the number of entries that can be kept for one
-subband-layer. It is 16 in this release and may lie between 12 and 20.
+subband-layer. It is 12 in this release and may lie between 12 and 20.
 
 2 Clocks and resets
 ===================
@@ -147,6 +147,7 @@ Bits     Field      Value
 
 The length beat holds the number of payload beats N in bits 5:0. A candidate
 set has N from 0 to 32. A configuration packet has N from 1 to 32.
+Bits 63:6 of the length beat are ignored.
 
 A candidate payload beat is given below.
 
@@ -162,7 +163,7 @@ Bits     Field        Value
 
 A configuration write payload beat holds a register address in bits 39:32 and
 data in bits 31:0. A configuration read payload beat holds a register address
-in bits 39:32.
+in bits 39:32. Other payload bits are ignored.
 
 4.2 Packet errors
 -----------------
@@ -182,12 +183,14 @@ its N-th payload beat has arrived. A non-header beat that arrives after that,
 before the next header beat, is surplus. A candidate set followed by surplus
 beats is then dropped as well, and the block discards beats until the next
 header beat. After a csi or core reset, and after any drop, the ingress
-discards every beat until a header beat arrives.
+discards every beat until a header beat arrives. Beats discarded until the
+next header beat are not counted.
 
 A dropped candidate set whose header was read acts as an order break (section
 6.2): the report in progress is abandoned, the set's user-layer is left not
 ready, and only a subband 0 set is accepted next. This holds for a set dropped
-after it was accepted, because of surplus beats. A configuration packet is
+after it was accepted, because of surplus beats. Surplus beats after a set
+that was dropped for its order count one more drop. A configuration packet is
 applied only once it is accepted. Surplus beats after an accepted configuration
 packet count one drop, and its writes and reads stand. Configuration packets
 and packets of a bad type do not affect the order of a report.
@@ -334,7 +337,10 @@ A request is accepted in a core_clk cycle in which req_valid and req_ready are
 both high. req_ready is low while the core domain is in reset and until every
 partition has returned its request credits. It is low also while the request
 register is full. Requests are answered in order for each lane group. Requests
-for different lane groups are served independently.
+for different lane groups are served independently. A lane group holds up to
+6 requests that it has not finished answering. A request beyond them waits in
+the request register, and req_ready stays low for every lane group until that
+lane group can take it.
 
 A request with subband over 12, or for a user-layer that is not ready, is
 answered by a weight packet with the not-ready status and 24 payload beats of
@@ -397,9 +403,9 @@ beats are dense, so the receiver frames by the length.
 7.4 Egress credit
 -----------------
 
-wgt<g>_credit is a level. The block sends a beat (wgt<g>_tx high) only in a
-cycle after one in which wgt<g>_credit was sampled high. The receiver lowers
-credit while at least 4 of its slots are still free. No credit count is kept.
+wgt<g>_credit is a level. wgt<g>_tx is high after a rising edge of core_clk
+only if that edge sampled wgt<g>_credit high. The receiver lowers credit while
+at least 4 of its slots are still free. No credit count is kept.
 With credit held high a lane group carries one weight packet every 32 cycles,
 and at most one other packet beat in every free cycle. A packet is never
 interleaved with another.
@@ -429,7 +435,8 @@ Address  Name      Type  Reset         Description
 =======  ========  ====  ============  ==========================================
 8'h00    ID        RO    32'h43534D01  block identifier
 8'h01    RANGE     RW    8             bits 3:0: range R of the selection
-                                       (3 dB steps)
+                                       (3 dB steps); bits 31:4 are ignored
+                                       and read 0
 8'h02    SETS      RO    0             candidate sets stored, 16 bits, wrapping
                                        (a set later dropped for surplus beats
                                        is counted)
@@ -448,7 +455,9 @@ group 0: a header beat with type 5 in bits 59:56 and the marker, a length beat
 of N, and N payload beats, each with the address in bits 39:32 and the data in
 bits 31:0. It leaves between weight packets. Readback packets leave in the
 order of their reads. The order between a readback packet and a weight packet
-that are both waiting is free.
+that are both waiting is free. A read of REQUESTS counts every request
+accepted before the read packet was accepted, and may count those accepted
+until its readback beat leaves.
 
 9 Resets of one domain
 ======================
@@ -474,9 +483,9 @@ read until rewritten.
 A csi reset returns the ingress to its reset state, and csi_ready is low while
 csi_rst_n is low and for at most 8 csi_clk cycles after. Both crossing buffers
 are emptied, and a set whose selection on the core side has not finished is
-abandoned. A
-report in progress then breaks its order at its next set unless that set is a
-subband 0. Requests, stored reports, registers and the egress are not affected.
+abandoned. A report in progress then breaks its order at its next set unless
+that set is a subband 0. A packet cut by the reset is not counted in DROPS.
+Requests, stored reports, registers and the egress are not affected.
 
 9.3 Ports during reset
 ----------------------
