@@ -453,11 +453,13 @@ Address  Name      Type  Reset         Description
 A configuration read of N addresses is answered by a readback packet on lane
 group 0: a header beat with type 5 in bits 59:56 and the marker, a length beat
 of N, and N payload beats, each with the address in bits 39:32 and the data in
-bits 31:0. It leaves between weight packets. Readback packets leave in the
-order of their reads. The order between a readback packet and a weight packet
-that are both waiting is free. A read of REQUESTS counts every request
-accepted before the read packet was accepted, and may count those accepted
-until its readback beat leaves.
+bits 31:0. It leaves between weight packets. A readback packet of up to 6
+beats fits the free beats of an interval, so with requests back to back lane
+group 0 still carries one weight packet every 32 cycles. Readback packets
+leave in the order of their reads. The order between a readback packet and a
+weight packet that are both waiting is free. A read of REQUESTS counts every
+request accepted before the read packet was accepted, and may count those
+accepted until its readback beat leaves.
 
 9 Resets of one domain
 ======================
@@ -480,12 +482,18 @@ read until rewritten.
 9.2 CSI reset alone
 -------------------
 
-A csi reset returns the ingress to its reset state, and csi_ready is low while
-csi_rst_n is low and for at most 8 csi_clk cycles after. Both crossing buffers
-are emptied, and a set whose selection on the core side has not finished is
-abandoned. A report in progress then breaks its order at its next set unless
-that set is a subband 0. A packet cut by the reset is not counted in DROPS.
-Requests, stored reports, registers and the egress are not affected.
+A csi reset returns the ingress to its reset state. csi_ready is low while
+csi_rst_n is low and for at most 8 csi_clk cycles after, or longer while a
+configuration packet that the core side had begun still holds a crossing
+buffer. Both crossing buffers are emptied, and a set whose selection on the
+core side has not finished is abandoned. A configuration packet that the core
+side has not begun is lost with its buffer. One that it has begun is applied
+whole, and its readback leaves whole. Drops found at the ingress before the
+reset are counted, and the order breaks and flag clears that go with them are
+applied in packet order. A report in progress then breaks its order at its
+next set unless that set is a subband 0. A packet cut by the reset is not
+counted in DROPS. Requests, stored reports, registers and the egress are not
+affected.
 
 9.3 Ports during reset
 ----------------------

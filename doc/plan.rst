@@ -276,11 +276,11 @@ synchronized reset and each next group a cycle later; no partition can
 transmit that early, since requests wait for the partitions' credits after
 their own reset.
 
-The synchronized reset of one domain enters the other domain only through a
-two-flop csm_sync. It therefore acts there as an ordinary synchronous input,
-and never asserts asynchronously into running logic or into csi_ready, which
-is a register. The specification's minimum reset pulse of 4 csi_clk cycles
-lets the other domain's synchronizer sample it. The partitions get the core
+The synchronized core reset enters the csi domain only through a two-flop
+csm_sync. It therefore acts there as an ordinary synchronous input, and never
+asserts asynchronously into running logic or into csi_ready, which is a
+register. The specification's minimum reset pulse of 4 csi_clk cycles lets
+that synchronizer sample it. The csi reset does not enter the core domain. The partitions get the core
 reset from the top, registered along the spine, on their synchronous rst_n
 input.
 
@@ -290,9 +290,10 @@ follows the MEKBUDA-CSM interface specification, section 9.
 ==================  ===============================  ===============================
 Effect on           core_rst_n alone                 csi_rst_n alone
 ==================  ===============================  ===============================
-core domain         reset values, both buffers       after csm_sync, both buffers
-                    emptied                          emptied and a partly read set
-                                                     abandoned
+core domain         reset values, both buffers       stale buffers discarded, their
+                    emptied                          drops applied, a set in
+                                                     selection abandoned, a begun
+                                                     configuration packet finished
 csi domain          after csm_sync, csi_ready low,   reset values, csi_ready low,
                     buffers emptied, ingress         ingress discards to the next
                     discards to the next header      header
@@ -305,9 +306,18 @@ req_ready           low until all four partitions    not affected
 wgt<g>_tx           low, receiver must be reset      not affected
 ==================  ===============================  ===============================
 
-The crossing logic of each side stays in reset until the other side's reset,
-seen through its synchronizer, has ended, so both ownership toggles are equal
-again before a buffer is handed over.
+The ownership toggles, the ingress's write pipeline and the core side's
+reader are reset by the core reset alone, and the csi side's crossing logic
+stays in reset until the core reset, seen through its synchronizer, has
+ended. A csi reset stops only the ingress's framing, so the descriptors of
+packets taken before it, drops included, still cross. As the reset begins,
+each buffer that the csi side has claimed is marked stale until its next
+claim, and two csi_clk cycles later an epoch bit turns over. Both reach the
+core side through two-flop csm_syncs, the marks first. The core side applies
+the drops of a stale buffer and discards its set or configuration packet, and
+the turn of the epoch abandons the set in selection and the report in
+progress. A configuration packet that the core side has begun runs to its
+end.
 
 5 Scan and clock gating
 =======================
@@ -370,7 +380,8 @@ one set or one configuration packet of at most 34 words. Ownership of each
 buffer passes by a toggle, synchronized in a two-flop csm_sync in each
 direction. The data crosses inside the macro and is read only after the
 toggle has been seen, so the crossings check takes it as a qualified
-crossing. A reset of either domain returns both buffers to empty.
+crossing. A core reset returns both buffers to empty, and a csi reset marks
+them stale (section 4).
 
 The buffers keep up with the ingress at full rate. A 32-candidate set takes
 34 csi_clk cycles (46.1 ns) to write and about 35 core_clk cycles (31.6 ns)
@@ -421,7 +432,10 @@ so vectors follow every 32 cycles. A weight packet is 26 beats (header, length
 and 24 payload beats of 8 weights in 3 beats), so each lane group carries 26
 beats in each 32 cycles. The four lane groups together give 8 weights per
 cycle, or 8,000 per 1,000 cycles. The 6 free beats of each interval on lane
-group 0 carry readback.
+group 0 carry readback. Configuration items are read ahead from the crossing
+buffer, so a readback's beats follow each other in consecutive cycles, and
+the egress's position buffer holds 16 positions, so that the lanes keep
+running while a readback of 6 beats holds the lane between two packets.
 
 8 Floorplan
 ===========

@@ -9,6 +9,7 @@ module csm_cdc_buffer (
   input  logic        csi_clk,
   input  logic        csi_rst_n,
   output logic        csi_side_rst_n,
+  output logic        csi_link_rst_n,
   output logic [1:0]  csi_free,
   input  logic        csi_claim,
   input  logic        csi_claim_buffer,
@@ -21,6 +22,8 @@ module csm_cdc_buffer (
   input  logic        core_clk,
   input  logic        core_rst_n,
   output logic        core_side_rst_n,
+  output logic        core_epoch,
+  output logic [1:0]  core_stale,
   output logic [1:0]  core_full,
   input  logic        core_release,
   input  logic        core_release_buffer,
@@ -34,7 +37,6 @@ module csm_cdc_buffer (
   // ==========================================================================
 
   logic core_rst_n_at_csi;
-  logic csi_rst_n_at_core;
 
   csm_sync u_sync_core_reset (
     .clk (csi_clk),
@@ -42,23 +44,19 @@ module csm_cdc_buffer (
     .q   (core_rst_n_at_csi)
   );
 
-  csm_sync u_sync_csi_reset (
-    .clk (core_clk),
-    .d   (csi_rst_n),
-    .q   (csi_rst_n_at_core)
-  );
-
-  // Each side stays empty for three more cycles after both resets have ended
-  // there, so the toggles of the other side have settled in their
-  // synchronizers before a comparison is used.
+  // A csi reset stops the framing alone. The toggles, the ingress's write
+  // pipeline and the core side run on, so that drops and configuration
+  // packets already taken still cross.
   logic       csi_hold_n;
-  logic       core_hold_n;
   logic [1:0] csi_hold_count;
+  logic [1:0] link_hold_count;
   logic [1:0] core_hold_count;
 
-  assign csi_hold_n  = csi_rst_n & core_rst_n_at_csi;
-  assign core_hold_n = core_rst_n & csi_rst_n_at_core;
+  assign csi_hold_n = csi_rst_n & core_rst_n_at_csi;
 
+  // Each side stays empty for three more cycles after the core reset has
+  // ended there, so the toggles of the other side have settled in their
+  // synchronizers before a comparison is used.
   always_ff @(posedge csi_clk) begin
     if (!csi_hold_n) begin
       csi_hold_count <= 2'd0;
@@ -67,8 +65,16 @@ module csm_cdc_buffer (
     end
   end
 
+  always_ff @(posedge csi_clk) begin
+    if (!core_rst_n_at_csi) begin
+      link_hold_count <= 2'd0;
+    end else if (link_hold_count != 2'd3) begin
+      link_hold_count <= link_hold_count + 2'd1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    if (!core_hold_n) begin
+    if (!core_rst_n) begin
       core_hold_count <= 2'd0;
     end else if (core_hold_count != 2'd3) begin
       core_hold_count <= core_hold_count + 2'd1;
@@ -76,7 +82,8 @@ module csm_cdc_buffer (
   end
 
   assign csi_side_rst_n  = csi_hold_n & (csi_hold_count == 2'd3);
-  assign core_side_rst_n = core_hold_n & (core_hold_count == 2'd3);
+  assign csi_link_rst_n  = core_rst_n_at_csi & (link_hold_count == 2'd3);
+  assign core_side_rst_n = core_rst_n & (core_hold_count == 2'd3);
 
   // ==========================================================================
   // Ownership toggles
@@ -91,7 +98,7 @@ module csm_cdc_buffer (
   logic [1:0] drain_at_csi;
 
   always_ff @(posedge csi_clk) begin
-    if (!csi_side_rst_n) begin
+    if (!csi_link_rst_n) begin
       claim_toggle <= 2'b00;
       fill_toggle  <= 2'b00;
     end else begin
@@ -138,6 +145,61 @@ module csm_cdc_buffer (
 
   assign csi_free  = ~(claim_toggle ^ drain_at_csi);
   assign core_full = (fill_at_core ^ drain_toggle) & {2{core_side_rst_n}};
+
+  // ==========================================================================
+  // Reset epoch and stale buffers
+  // ==========================================================================
+
+  // A buffer that is claimed as a csi reset begins is marked stale until
+  // its next claim, so the core side discards the sets and unbegun
+  // configuration packets taken before the reset but still applies their
+  // drops. The epoch turns over two cycles later, so the core side always
+  // sees the stale marks before the new epoch.
+  logic       csi_in_reset;
+  logic       csi_entry;
+  logic [1:0] csi_entry_delay;
+  logic       csi_epoch;
+  logic [1:0] csi_stale;
+
+  assign csi_entry = !csi_side_rst_n & !csi_in_reset;
+
+  always_ff @(posedge csi_clk) begin
+    if (!csi_link_rst_n) begin
+      csi_in_reset    <= 1'b1;
+      csi_entry_delay <= 2'b00;
+      csi_epoch       <= 1'b0;
+      csi_stale       <= 2'b00;
+    end else begin
+      csi_in_reset    <= !csi_side_rst_n;
+      csi_entry_delay <= {csi_entry_delay[0], csi_entry};
+      if (csi_entry_delay[1]) begin
+        csi_epoch <= !csi_epoch;
+      end
+      if (csi_entry) begin
+        csi_stale <= csi_stale | ~csi_free;
+      end else if (csi_claim) begin
+        csi_stale[csi_claim_buffer] <= 1'b0;
+      end
+    end
+  end
+
+  csm_sync u_sync_epoch (
+    .clk (core_clk),
+    .d   (csi_epoch),
+    .q   (core_epoch)
+  );
+
+  csm_sync u_sync_stale0 (
+    .clk (core_clk),
+    .d   (csi_stale[0]),
+    .q   (core_stale[0])
+  );
+
+  csm_sync u_sync_stale1 (
+    .clk (core_clk),
+    .d   (csi_stale[1]),
+    .q   (core_stale[1])
+  );
 
   // ==========================================================================
   // Buffers

@@ -19,7 +19,7 @@ module csm_config
   output logic        cfg_ready,
 
   // events
-  input  logic        set_stored,
+  input  logic        set_selected,
   input  logic [1:0]  drop_add,
   input  logic        request_accepted,
 
@@ -74,7 +74,7 @@ module csm_config
       requests <= 16'd0;
       scratch  <= 32'd0;
     end else begin
-      if (set_stored) begin
+      if (set_selected) begin
         sets <= sets + 16'd1;
       end
       if (request_seen) begin

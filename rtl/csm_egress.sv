@@ -31,8 +31,9 @@ module csm_egress (
   // positions from issue to the tree output
   localparam int FLIGHT = 5;
 
-  // position buffer, deep enough that the lanes never wait while credit is high
-  localparam int DEPTH        = 12;
+  // Position buffer, deep enough that the lanes never wait while credit is
+  // high, even when a readback of 6 beats goes out between two packets.
+  localparam int DEPTH        = 16;
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS   = $clog2(DEPTH + 1);
 

@@ -7,6 +7,7 @@ module csm_ingress
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        link_rst_n,
   input  logic        scan_en,
 
   input  logic        csi_valid,
@@ -146,13 +147,22 @@ module csm_ingress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state   <= DISCARD;
-      current <= 1'b0;
-      ready   <= 1'b0;
+      state <= DISCARD;
+      ready <= 1'b0;
     end else begin
-      state   <= state_next;
+      state <= state_next;
+      ready <= free[current_next];
+    end
+  end
+
+  // A csi reset stops the framing alone. Claims and writes already begun
+  // go on, so that drops and packets taken before it still reach the core
+  // side.
+  always_ff @(posedge clk) begin
+    if (!link_rst_n) begin
+      current <= 1'b0;
+    end else begin
       current <= current_next;
-      ready   <= free[current_next];
     end
   end
 
@@ -240,7 +250,7 @@ module csm_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!link_rst_n) begin
       desc_pending   <= 1'b0;
       marker_pending <= 1'b0;
     end else begin
@@ -295,7 +305,7 @@ module csm_ingress
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!link_rst_n) begin
       stage1_op    <= OP_NONE;
       stage2_op    <= OP_NONE;
       write_enable <= 2'b00;

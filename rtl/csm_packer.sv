@@ -20,9 +20,7 @@ module csm_packer
   output logic [1:0]  op_code,
   output logic [9:0]  op_address,
   output logic [63:0] op_data,
-  input  logic        op_ready,
-
-  output logic        set_stored
+  input  logic        op_ready
 );
 
   localparam logic [1:0] TOKEN_HEAD  = 2'd0;
@@ -162,7 +160,6 @@ module csm_packer
     load_address = {layer[4:0], position[10:6]};
     load_data    = merged;
     phase_next   = phase;
-    set_stored   = 1'b0;
     case (phase)
       P_TOKENS: begin
         if (queue_valid[0]) begin
@@ -212,7 +209,6 @@ module csm_packer
         load_data    = directory_next;
         if (op_free) begin
           load       = 1'b1;
-          set_stored = 1'b1;
           phase_next = subband == 4'd12 ? P_READY : P_TOKENS;
         end
       end

@@ -12,6 +12,8 @@ module csm_select
 
   // crossing buffers
   input  logic [1:0]  full,
+  input  logic [1:0]  stale,
+  input  logic        epoch,
   output logic        release_set,
   output logic        release_buffer,
   output logic [1:0]  read_enable,
@@ -29,6 +31,7 @@ module csm_select
   output logic [31:0] cfg_data,
   input  logic        cfg_ready,
   output logic [1:0]  drop_add,
+  output logic        set_selected,
 
   // tokens to the conversion
   input  logic        advance,
@@ -55,9 +58,9 @@ module csm_select
   localparam logic [3:0] R_TRANSFER = 4'd4;
   localparam logic [3:0] R_CLEAR    = 4'd5;
   localparam logic [3:0] R_CFG_HEAD = 4'd6;
-  localparam logic [3:0] R_CFG_READ = 4'd7;
-  localparam logic [3:0] R_CFG_WAIT = 4'd8;
-  localparam logic [3:0] R_CFG_ITEM = 4'd9;
+  localparam logic [3:0] R_CFG_ITEM = 4'd7;
+
+  localparam int ITEM_DEPTH = 5;
 
   // ==========================================================================
   // Read pipeline
@@ -143,11 +146,22 @@ module csm_select
   logic order_break;
   logic marker_abort;
 
-  assign desc_set     = desc_arrived & desc_kind == TYPE_SET[1:0];
+  // a stale buffer was claimed before a csi reset: only its drops stand
+  logic desc_live;
+  logic desc_marker;
+  logic desc_config;
+  logic epoch_seen;
+  logic epoch_turned;
+
+  assign desc_live    = !stale[buffer];
+  assign desc_marker  = desc_arrived & desc_kind == KIND_MARKER;
+  assign desc_config  = desc_arrived & desc_live & (desc_kind == TYPE_CFG_WRITE[1:0] | desc_kind == TYPE_CFG_READ[1:0]);
+  assign desc_set     = desc_arrived & desc_live & desc_kind == TYPE_SET[1:0];
+  assign epoch_turned = epoch != epoch_seen;
   assign order_new    = desc_set & desc_subband == 4'd0;
   assign order_next   = desc_set & report_active & desc_layer == report_layer & desc_subband == report_next;
   assign order_break  = desc_set & !order_new & !order_next;
-  assign marker_abort = desc_arrived & desc_kind == KIND_MARKER & (desc_first_abort | desc_second_abort);
+  assign marker_abort = desc_marker & (desc_first_abort | desc_second_abort);
 
   // ==========================================================================
   // Reader
@@ -174,11 +188,20 @@ module csm_select
   logic        result_free;
   logic        transfer;
   logic        transfer_clear;
+  logic        abandon;
+  logic        item_room;
+  logic        item_pop;
+  logic        item_push;
+  logic [2:0]  item_count;
   logic [3:0]  state_next;
 
   assign kept_limit     = in_range > 6'(KEPT) ? 6'(KEPT) : in_range;
   assign candidate      = tag3_valid & !tag3_desc & state == R_SET & tag3_index < set_count;
   assign last_candidate = candidate & tag3_index == set_count - 6'd1;
+
+  // A csi reset abandons the set in selection: its buffer turns stale while
+  // the set is read, or the epoch turns before its result is taken.
+  assign abandon = epoch_turned | (state == R_SET & stale[buffer]);
 
   always_comb begin
     state_next     = state;
@@ -188,6 +211,7 @@ module csm_select
     transfer       = 1'b0;
     transfer_clear = 1'b0;
     cfg_valid      = 1'b0;
+    item_pop       = 1'b0;
     case (state)
       R_IDLE: begin
         if (full[buffer]) begin
@@ -205,10 +229,9 @@ module csm_select
             if (desc_count == 6'd0) begin
               release_set = 1'b1;
             end
-          end else if (desc_kind == TYPE_CFG_WRITE[1:0]) begin
-            state_next = R_CFG_READ;
-          end else if (desc_kind == TYPE_CFG_READ[1:0]) begin
-            state_next = R_CFG_HEAD;
+          end else if (desc_config) begin
+            issue      = issue_index < desc_count;
+            state_next = desc_kind == TYPE_CFG_READ[1:0] ? R_CFG_HEAD : R_CFG_ITEM;
           end else begin
             release_set = 1'b1;
             state_next  = (order_break | marker_abort) ? R_CLEAR : R_IDLE;
@@ -218,19 +241,28 @@ module csm_select
         end
       end
       R_SET: begin
-        issue = issue_index < set_count;
-        if (last_candidate) begin
+        if (abandon) begin
           release_set = 1'b1;
-          state_next  = R_FINISH;
+          state_next  = R_IDLE;
+        end else begin
+          issue = issue_index < set_count;
+          if (last_candidate) begin
+            release_set = 1'b1;
+            state_next  = R_FINISH;
+          end
         end
       end
       R_FINISH: begin
-        if (divider_done) begin
+        if (abandon) begin
+          state_next = R_IDLE;
+        end else if (divider_done) begin
           state_next = R_TRANSFER;
         end
       end
       R_TRANSFER: begin
-        if (result_free) begin
+        if (abandon) begin
+          state_next = R_IDLE;
+        end else if (result_free) begin
           transfer   = 1'b1;
           state_next = R_IDLE;
         end
@@ -242,30 +274,19 @@ module csm_select
         end
       end
       R_CFG_HEAD: begin
+        issue     = issue_index < set_count & item_room;
         cfg_valid = 1'b1;
         if (cfg_ready) begin
-          state_next = R_CFG_READ;
-        end
-      end
-      R_CFG_READ: begin
-        issue         = 1'b1;
-        issue_address = {1'b0, cfg_index};
-        state_next = R_CFG_WAIT;
-      end
-      R_CFG_WAIT: begin
-        if (tag3_valid & !tag3_desc & tag3_index == cfg_index) begin
           state_next = R_CFG_ITEM;
         end
       end
       R_CFG_ITEM: begin
-        cfg_valid = 1'b1;
-        if (cfg_ready) begin
-          if (cfg_last) begin
-            release_set = 1'b1;
-            state_next  = R_IDLE;
-          end else begin
-            state_next = R_CFG_READ;
-          end
+        issue     = issue_index < set_count & item_room;
+        cfg_valid = item_count != 3'd0;
+        item_pop  = cfg_valid & cfg_ready;
+        if (item_pop & cfg_last) begin
+          release_set = 1'b1;
+          state_next  = R_IDLE;
         end
       end
       default: begin
@@ -275,6 +296,11 @@ module csm_select
   end
 
   assign release_buffer = buffer;
+  assign set_selected   = transfer;
+
+  always_ff @(posedge clk) begin
+    epoch_seen <= epoch;
+  end
 
   always_ff @(posedge clk) begin
     if (!side_rst_n) begin
@@ -291,16 +317,16 @@ module csm_select
       end
       if (state == R_IDLE) begin
         issue_index <= 6'd0;
-      end else if (issue & state != R_CFG_READ) begin
+      end else if (issue) begin
         issue_index <= issue_index + 6'd1;
       end
-      if (order_break | marker_abort) begin
+      if (order_break | marker_abort | epoch_turned) begin
         report_active <= 1'b0;
       end
       if (order_break) begin
         drop_add <= 2'd1;
       end
-      if (desc_arrived & desc_kind == KIND_MARKER) begin
+      if (desc_marker) begin
         drop_add <= desc_drops;
       end
       if (transfer) begin
@@ -325,7 +351,7 @@ module csm_select
       clear_second       <= !order_break & desc_second_abort;
       clear_second_layer <= desc_second_layer;
     end
-    if (state == R_CFG_ITEM & cfg_ready) begin
+    if (item_pop) begin
       cfg_index <= cfg_index + 6'd1;
     end
     if (state == R_FINISH) begin
@@ -333,13 +359,55 @@ module csm_select
     end
   end
 
-  // configuration items come from the read data register
+  // ==========================================================================
+  // Configuration items
+  // ==========================================================================
+
+  // Items are read ahead into a queue deep enough for the read latency, so
+  // that a packet's items reach the registers one a cycle.
+  logic [39:0] item_data [ITEM_DEPTH];
+  logic [2:0]  item_write;
+  logic [2:0]  item_read;
+  logic [3:0]  item_flight;
+  logic        cfg_state;
+
+  assign cfg_state   = state == R_CFG_HEAD | state == R_CFG_ITEM;
+  assign item_push   = tag3_valid & !tag3_desc & cfg_state & tag3_index < set_count;
+  assign item_flight = 4'(tag1_valid) + 4'(tag2_valid) + 4'(tag3_valid);
+  assign item_room   = {1'b0, item_count} + item_flight < 4'(ITEM_DEPTH);
+
+  function automatic logic [2:0] item_next(input logic [2:0] pointer);
+    return pointer == 3'(ITEM_DEPTH - 1) ? 3'd0 : pointer + 3'd1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!side_rst_n) begin
+      item_write <= 3'd0;
+      item_read  <= 3'd0;
+      item_count <= 3'd0;
+    end else begin
+      if (item_push) begin
+        item_write <= item_next(item_write);
+      end
+      if (item_pop) begin
+        item_read <= item_next(item_read);
+      end
+      item_count <= item_count + 3'(item_push) - 3'(item_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (item_push) begin
+      item_data[item_write] <= read_data[39:0];
+    end
+  end
+
   assign cfg_write   = cfg_is_write;
   assign cfg_head    = state == R_CFG_HEAD;
   assign cfg_last    = cfg_index == set_count - 6'd1;
   assign cfg_count   = set_count;
-  assign cfg_address = read_data[39:32];
-  assign cfg_data    = read_data[31:0];
+  assign cfg_address = item_data[item_read][39:32];
+  assign cfg_data    = item_data[item_read][31:0];
 
   // ==========================================================================
   // Share of the report

@@ -51,6 +51,7 @@ module csm_top
   logic csi_reset_n;
   logic core_side_rst_n;
   logic csi_side_rst_n;
+  logic csi_link_rst_n;
 
   csm_clock_mux u_core_clock_mux (
     .clk       (core_clk),
@@ -92,6 +93,8 @@ module csm_top
   logic [6:0]  buffer_write_address;
   logic [63:0] buffer_write_data;
   logic [1:0]  buffer_full;
+  logic [1:0]  buffer_stale;
+  logic        buffer_epoch;
   logic        buffer_release;
   logic        buffer_release_index;
   logic [1:0]  buffer_read_enable;
@@ -101,6 +104,7 @@ module csm_top
   csm_ingress u_ingress (
     .clk           (csi_clock),
     .rst_n         (csi_side_rst_n),
+    .link_rst_n    (csi_link_rst_n),
     .scan_en       (scan_en),
     .csi_valid     (csi_valid),
     .csi_ready     (csi_ready),
@@ -119,6 +123,7 @@ module csm_top
     .csi_clk             (csi_clock),
     .csi_rst_n           (csi_reset_n),
     .csi_side_rst_n      (csi_side_rst_n),
+    .csi_link_rst_n      (csi_link_rst_n),
     .csi_free            (buffer_free),
     .csi_claim           (buffer_claim),
     .csi_claim_buffer    (buffer_claim_index),
@@ -129,6 +134,8 @@ module csm_top
     .core_clk            (core_clock),
     .core_rst_n          (core_reset_n),
     .core_side_rst_n     (core_side_rst_n),
+    .core_epoch          (buffer_epoch),
+    .core_stale          (buffer_stale),
     .core_full           (buffer_full),
     .core_release        (buffer_release),
     .core_release_buffer (buffer_release_index),
@@ -151,6 +158,7 @@ module csm_top
   logic [31:0] cfg_data;
   logic        cfg_ready;
   logic [1:0]  drop_add;
+  logic        set_selected;
 
   logic        advance;
   logic        token_valid;
@@ -173,6 +181,8 @@ module csm_top
     .side_rst_n     (core_side_rst_n),
     .scan_en        (scan_en),
     .full           (buffer_full),
+    .stale          (buffer_stale),
+    .epoch          (buffer_epoch),
     .release_set    (buffer_release),
     .release_buffer (buffer_release_index),
     .read_enable    (buffer_read_enable),
@@ -188,6 +198,7 @@ module csm_top
     .cfg_data       (cfg_data),
     .cfg_ready      (cfg_ready),
     .drop_add       (drop_add),
+    .set_selected   (set_selected),
     .advance        (advance),
     .token_valid    (token_valid),
     .token_kind     (token_kind),
@@ -233,7 +244,6 @@ module csm_top
   logic [9:0]  op_address;
   logic [63:0] op_data;
   logic        op_ready;
-  logic        set_stored;
   logic        request_accepted;
 
   logic        config_rb_valid;
@@ -253,8 +263,7 @@ module csm_top
     .op_code      (op_code),
     .op_address   (op_address),
     .op_data      (op_data),
-    .op_ready     (op_ready),
-    .set_stored   (set_stored)
+    .op_ready     (op_ready)
   );
 
   csm_config u_config (
@@ -268,7 +277,7 @@ module csm_top
     .cfg_address      (cfg_address),
     .cfg_data         (cfg_data),
     .cfg_ready        (cfg_ready),
-    .set_stored       (set_stored),
+    .set_selected     (set_selected),
     .drop_add         (drop_add),
     .request_accepted (request_accepted),
     .range            (range),
