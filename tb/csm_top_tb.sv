@@ -13,6 +13,14 @@ module csm_top_tb;
   localparam int     SETTLE       = 300;
   localparam longint WATCHDOG_NS  = 400_000;
   localparam int     ERROR_PRINTS = 40;
+  localparam int     BEGUN_CYCLES = 15;
+
+  // rules named by the checks that enforce them
+  localparam string RULE_CSI_CONFIG = "interface specification, section 9.2: a configuration packet begun on the core side is applied whole and its readback leaves whole";
+  localparam string RULE_CSI_DROPS  = "interface specification, section 9.2: drops found at the ingress before a csi reset are counted, with their order breaks and flag clears";
+  localparam string RULE_SETS_ORDER = "interface specification, section 8.1: a read of SETS counts every candidate set that arrived before the read packet";
+  localparam string RULE_RB_RATE    = "interface specification, sections 7.4 and 7.5: a readback of up to 6 beats costs lane group 0 no weight packet";
+  localparam string RULE_RB_DENSE   = "interface specification, section 7.4: on an idle lane group 0 the beats of one readback packet leave in consecutive cycles";
 
   // ==========================================================================
   // Clocks, resets and ports
@@ -156,8 +164,11 @@ module csm_top_tb;
   localparam int ING_DONE = 3;
 
   longint   cycle           = 0;
+  longint   csi_cycle       = 0;
   int       errors          = 0;
   string    test_name       = "";
+  string    rule            = "";
+  int       rule_errors [string];
 
   // stimulus queues
   beat_t    csi_q [$];
@@ -178,8 +189,20 @@ module csm_top_tb;
   int       reg_sets        = 0;
   int       reg_drops       = 0;
   int       reg_requests    = 0;
-  int       sets_slack      = 0;
   bit       counters_exact  = 1'b1;
+
+  // sets that a csi reset may have abandoned, and what SETS reads showed of them
+  longint   set_cycles [$];
+  int       sets_slack      = 0;
+  int       sets_known      = 0;
+  int       sets_lost       = 0;
+
+  // registers as they stand if a configuration packet was lost at a csi reset
+  bit       alt_valid       = 1'b0;
+  int       alt_range       = 8;
+  int       alt_scratch     = 0;
+  int       alt_drops       = 0;
+  longint   last_write_cycle = -SETTLE;
   bit       prog_active     = 1'b0;
   int       prog_layer      = 0;
   int       prog_next       = 0;
@@ -195,9 +218,13 @@ module csm_top_tb;
   // expected egress
   pending_t exp_req [4][$];
   beat_t    rb_beats [$];
+  beat_t    rb_alts [$];
   beat_t    rb_masks [$];
   int       rb_slack [$];
   int       rb_len [$];
+  bit       rb_optional [$];
+  longint   rb_first_cycle  = 0;
+  bit       check_dense     = 1'b0;
   beat_t    rb_vectors [$];
   bit       rb_from_vectors = 1'b0;
   int       rb_model_diffs  = 0;
@@ -226,6 +253,13 @@ module csm_top_tb;
   longint   resp_new        = 0;
   longint   rb_packets_done = 0;
 
+  // weight packet starts on lane group 0 inside a window
+  longint   rate_from       = -1;
+  longint   rate_to         = -1;
+  int       rate_count      = 0;
+  longint   rate_last       = -1;
+  longint   rate_gap        = 0;
+
   // reset tracking
   int       core_rst_edges  = 0;
   int       csi_rst_edges   = 0;
@@ -235,6 +269,14 @@ module csm_top_tb;
   int       csi_wait_limit  = 9;
   longint   req_ready_rise  = -1;
   longint   core_release    = 0;
+  int       hold_readbacks  = 0;
+  longint   hold_until      = 0;
+
+  // csi reset placed a number of csi_clk edges after a given beat
+  longint   csi_reset_beat  = -1;
+  longint   csi_reset_edge  = -1;
+  int       csi_reset_delay = 0;
+  int       csi_reset_len   = 0;
 
   // ==========================================================================
   // Reporting
@@ -242,11 +284,18 @@ module csm_top_tb;
 
   function automatic void fail(string msg);
     errors++;
-    if (errors <= ERROR_PRINTS) $display("ERROR: [%0d ns, cycle %0d] %s", longint'($time), cycle, msg);
+    if (rule != "") begin
+      msg = {msg, " [", rule, "]"};
+      if (rule_errors.exists(rule)) rule_errors[rule]++;
+      else rule_errors[rule] = 1;
+    end
+    if (errors <= ERROR_PRINTS || (rule != "" && rule_errors[rule] == 1))
+      $display("ERROR: [%0d ns, cycle %0d] %s", longint'($time), cycle, msg);
     if (errors == ERROR_PRINTS) $display("ERROR: further errors not printed");
   endfunction
 
   function automatic void finish_bench();
+    foreach (rule_errors[name]) $display("%0d errors against %s", rule_errors[name], name);
     if (errors == 0) $display("BENCH PASS");
     else             $display("BENCH FAIL (%0d errors in test %s)", errors, test_name);
     $finish;
@@ -320,6 +369,7 @@ module csm_top_tb;
 
   function automatic void count_drop();
     if (reg_drops < 16'hFFFF) reg_drops++;
+    if (alt_drops < 16'hFFFF) alt_drops++;
   endfunction
 
   function automatic void drop_packet(longint now);
@@ -358,33 +408,49 @@ module csm_top_tb;
     stage[subband] = kept;
     prog_used += kept.size();
     reg_sets = (reg_sets + 1) & 16'hFFFF;
+    while (set_cycles.size() > 0 && set_cycles[0] + SETTLE <= now) void'(set_cycles.pop_front());
+    set_cycles.push_back(now);
     if (subband == 12) begin
       prog_active = 1'b0;
       snap_report(layer, now, now + SETTLE);
     end
   endfunction
 
-  function automatic void apply_writes();
+  function automatic void apply_writes(longint now);
     foreach (ing_pay[k])
       case (ing_pay[k][39:32])
-        8'h01:   reg_range   = int'(ing_pay[k][3:0]);
-        8'h03:   reg_drops   = 0;
-        8'h05:   reg_scratch = int'(ing_pay[k][31:0]);
+        8'h01: begin
+          reg_range = int'(ing_pay[k][3:0]);
+          alt_range = reg_range;
+        end
+        8'h03: begin
+          reg_drops = 0;
+          alt_drops = 0;
+        end
+        8'h05: begin
+          reg_scratch = int'(ing_pay[k][31:0]);
+          alt_scratch = reg_scratch;
+        end
         default: ;
       endcase
+    last_write_cycle = now;
   endfunction
 
   function automatic void expect_readback();
     beat_t data;
+    beat_t other;
     beat_t mask;
     int    slack;
     int    first;
     first = rb_beats.size();
     rb_len.push_back(ing_pay.size());
+    rb_optional.push_back(1'b0);
     rb_beats.push_back({HDR_MARKER, 4'h5, 56'd0});
+    rb_alts.push_back({HDR_MARKER, 4'h5, 56'd0});
     rb_masks.push_back(64'hFF00_0000_0000_0000);
     rb_slack.push_back(0);
     rb_beats.push_back(64'(ing_pay.size()));
+    rb_alts.push_back(64'(ing_pay.size()));
     rb_masks.push_back('1);
     rb_slack.push_back(0);
     foreach (ing_pay[k]) begin
@@ -392,18 +458,21 @@ module csm_top_tb;
       mask  = 64'h0000_00FF_FFFF_FFFF;
       slack = 0;
       data[39:32] = ing_pay[k][39:32];
+      other = data;
       case (ing_pay[k][39:32])
         8'h00: data[31:0] = 32'h4353_4D01;
-        8'h01: data[31:0] = 32'(reg_range);
-        8'h02: begin data[31:0] = 32'(reg_sets);     slack = sets_slack; end
-        8'h03: data[31:0] = 32'(reg_drops);
+        8'h01: begin data[31:0] = 32'(reg_range);   other[31:0] = 32'(alt_range);   end
+        8'h02: begin data[31:0] = 32'(reg_sets);    slack = sets_slack;             end
+        8'h03: begin data[31:0] = 32'(reg_drops);   other[31:0] = 32'(alt_drops);   end
         8'h04: data[31:0] = 32'(reg_requests);
-        8'h05: data[31:0] = 32'(reg_scratch);
+        8'h05: begin data[31:0] = 32'(reg_scratch); other[31:0] = 32'(alt_scratch); end
         default: ;
       endcase
+      if (!alt_valid || !(ing_pay[k][39:32] inside {8'h01, 8'h03, 8'h05})) other = data;
       if (!counters_exact && ing_pay[k][39:32] inside {8'h02, 8'h03, 8'h04})
         mask = 64'h0000_00FF_0000_0000;
       rb_beats.push_back(data);
+      rb_alts.push_back(other);
       rb_masks.push_back(mask);
       rb_slack.push_back(slack);
     end
@@ -418,6 +487,7 @@ module csm_top_tb;
           $display("NOTE: readback beat %0d: bench model %h, vectors %h", k - first, rb_beats[k], data);
         end
         rb_beats[k] = data;
+        rb_alts[k]  = data;
         rb_slack[k] = 0;
       end
     end
@@ -427,7 +497,7 @@ module csm_top_tb;
     last_kind = int'(ing_hdr[59:56]);
     case (ing_hdr[59:56])
       4'h0: accept_set(int'(ing_hdr[54:48]), int'(ing_hdr[43:40]), now);
-      4'h1: apply_writes();
+      4'h1: apply_writes(now);
       4'h2: expect_readback();
       default: ;
     endcase
@@ -460,7 +530,6 @@ module csm_top_tb;
         if (last_kind == 0) begin
           count_drop();
           prog_active = 1'b0;
-          sets_slack++;
           snap_not_ready(last_set_layer, now, now + SETTLE);
         end
         ing_state = ING_IDLE;
@@ -476,17 +545,41 @@ module csm_top_tb;
     reg_sets     = 0;
     reg_drops    = 0;
     reg_requests = 0;
-    sets_slack   = 0;
     prog_active  = 1'b0;
+    set_cycles   = {};
+    sets_slack   = 0;
+    sets_known   = 0;
+    sets_lost    = 0;
+    alt_valid    = 1'b0;
+    alt_range    = 8;
+    alt_scratch  = 0;
+    alt_drops    = 0;
+    last_write_cycle = -SETTLE;
+    hold_readbacks   = 0;
+    hold_until       = 0;
     for (int g = 0; g < 4; g++) begin
       exp_req[g]   = {};
       mon_count[g] = 0;
       mon_beats[g] = {};
     end
-    rb_beats = {};
-    rb_masks = {};
-    rb_slack = {};
-    rb_len   = {};
+    rb_beats    = {};
+    rb_alts     = {};
+    rb_masks    = {};
+    rb_slack    = {};
+    rb_len      = {};
+    rb_optional = {};
+  endfunction
+
+  // Sets accepted within the settling bound may still be in selection, and a
+  // csi reset abandons those, so SETS may lack them from here on.
+  function automatic void model_csi_reset(longint now);
+    ing_state   = ING_IDLE;
+    prog_active = 1'b0;
+    foreach (set_cycles[k])
+      if (set_cycles[k] + SETTLE > now) sets_slack++;
+    set_cycles = {};
+    hold_readbacks = rb_len.size();
+    hold_until     = last_write_cycle + SETTLE;
   endfunction
 
   // ==========================================================================
@@ -496,12 +589,11 @@ module csm_top_tb;
   always @(posedge csi_clock) begin
     beat_t b;
 
+    csi_cycle++;
+
     // resets
     if (!csi_rst_n) begin
-      if (csi_rst_edges == 0) begin
-        ing_state   = ING_IDLE;
-        prog_active = 1'b0;
-      end
+      if (csi_rst_edges == 0) model_csi_reset(cycle);
       csi_rst_edges++;
     end else begin
       csi_rst_edges = 0;
@@ -521,7 +613,10 @@ module csm_top_tb;
       csi_wait_edges = 0;
       csi_wait_limit = (csi_core_edges > 0) ? 13 : 9;
     end else if (csi_wait) begin
-      csi_wait_edges++;
+      // A configuration packet that the core side had begun may hold its
+      // crossing buffer past the reset, so the count starts once it is done.
+      if (hold_readbacks > 0 || cycle < hold_until) csi_wait_edges = 0;
+      else csi_wait_edges++;
       if (csi_ready) csi_wait = 1'b0;
       else if (csi_wait_edges >= csi_wait_limit) begin
         fail($sformatf("csi_ready still low %0d csi cycles after reset", csi_wait_edges));
@@ -535,7 +630,12 @@ module csm_top_tb;
       if (csi_rst_edges == 0 && csi_core_edges == 0) model_beat(b, cycle);
       beats_accepted++;
       last_beat_cycle = cycle;
+      if (beats_accepted == csi_reset_beat) csi_reset_edge = csi_cycle + csi_reset_delay;
     end
+
+    // placed csi reset, asserted just after the edge at which it falls due
+    if (csi_reset_edge >= 0 && csi_cycle == csi_reset_edge) csi_rst_n <= #1ps 1'b0;
+    if (csi_reset_edge >= 0 && csi_cycle == csi_reset_edge + csi_reset_len) csi_rst_n <= #1ps 1'b1;
 
     // next beat, held until taken
     if (csi_q.size() > 0 && !csi_pause &&
@@ -606,30 +706,88 @@ module csm_top_tb;
     packets_done[g]++;
   endfunction
 
-  function automatic void finish_readback();
-    beat_t got;
-    for (int k = 0; k < rb_len[0] + 2; k++) begin
-      got = mon_beats[0][k];
-      if (rb_slack[k] > 0 && k >= 2) begin
-        if (got[39:32] !== rb_beats[k][39:32] ||
-            !(got[31:0] <= rb_beats[k][31:0] && got[31:0] + rb_slack[k] >= rb_beats[k][31:0]))
-          fail($sformatf("readback beat %0d: got %h, expected %h less at most %0d",
-                         k, got, rb_beats[k], rb_slack[k]));
-      end else if ((got & rb_masks[k]) !== (rb_beats[k] & rb_masks[k])) begin
-        fail($sformatf("readback beat %0d: got %h, expected %h (mask %h)", k, got, rb_beats[k], rb_masks[k]));
-      end
-      if (k >= 1 && got[63:60] == HDR_MARKER) fail($sformatf("readback beat %0d carries the header marker", k));
-    end
+  function automatic string register_name(logic [7:0] address);
+    case (address)
+      8'h00:   return "ID";
+      8'h01:   return "RANGE";
+      8'h02:   return "SETS";
+      8'h03:   return "DROPS";
+      8'h04:   return "REQUESTS";
+      8'h05:   return "SCRATCH";
+      default: return "unmapped";
+    endcase
+  endfunction
+
+  function automatic void pop_readback();
     for (int k = 0; k < rb_len[0] + 2; k++) begin
       void'(rb_beats.pop_front());
+      void'(rb_alts.pop_front());
       void'(rb_masks.pop_front());
       void'(rb_slack.pop_front());
     end
     void'(rb_len.pop_front());
+    void'(rb_optional.pop_front());
+    if (hold_readbacks > 0) hold_readbacks--;
+  endfunction
+
+  // reads that a csi reset may have lost whole and that never came
+  function automatic void drop_optional_readbacks();
+    while (rb_len.size() > 0 && rb_optional[0]) pop_readback();
+  endfunction
+
+  // SETS may lack sets that a csi reset abandoned, less those that earlier
+  // reads already showed lost
+  function automatic void check_sets(int k, beat_t got, bit resolved);
+    int upper;
+    int missing;
+    upper   = (int'(rb_beats[k][31:0]) - sets_lost) & 16'hFFFF;
+    missing = (upper - int'(got[15:0])) & 16'hFFFF;
+    if (got[63:16] !== {24'd0, 8'h02, 16'd0} || missing > rb_slack[k] - sets_known) begin
+      fail($sformatf("readback beat %0d (SETS): got %h, expected %0d less at most %0d",
+                     k, got, upper, rb_slack[k] - sets_known));
+    end else if (!resolved) begin
+      sets_lost  = (sets_lost + missing) & 16'hFFFF;
+      sets_known = rb_slack[k];
+    end
+  endfunction
+
+  function automatic void finish_readback();
+    beat_t got;
+    bit    resolved;
+    resolved = 1'b0;
+    for (int k = 0; k < rb_len[0] + 2 && k < mon_beats[0].size(); k++) begin
+      got = mon_beats[0][k];
+      if (rb_slack[k] > 0 && k >= 2 && rb_masks[k][31:0] == '1) begin
+        check_sets(k, got, resolved);
+        resolved = 1'b1;
+      end else if ((got & rb_masks[k]) !== (rb_beats[k] & rb_masks[k]) &&
+                   (got & rb_masks[k]) !== (rb_alts[k] & rb_masks[k])) begin
+        if (k < 2)
+          fail($sformatf("readback beat %0d: got %h, expected %h (mask %h)", k, got, rb_beats[k], rb_masks[k]));
+        else if (rb_alts[k] !== rb_beats[k])
+          fail($sformatf("readback beat %0d (%s): got %h, expected %h or %h (mask %h)", k,
+                         register_name(rb_beats[k][39:32]), got, rb_beats[k], rb_alts[k], rb_masks[k]));
+        else
+          fail($sformatf("readback beat %0d (%s): got %h, expected %h (mask %h)", k,
+                         register_name(rb_beats[k][39:32]), got, rb_beats[k], rb_masks[k]));
+      end
+    end
+    if (check_dense && cycle - rb_first_cycle != longint'(mon_len[0] - 1))
+      fail($sformatf("lane 0: readback of %0d beats took %0d cycles on an idle lane with credit high, expected %0d",
+                     mon_len[0], cycle - rb_first_cycle + 1, mon_len[0]));
+    pop_readback();
     rb_packets_done++;
   endfunction
 
   function automatic void monitor_beat(int g, beat_t b);
+    // Readback beats never carry the marker, so one that does starts a new
+    // packet and the open readback was cut short.
+    if (mon_count[g] > 0 && mon_type[g] == 5 && b[63:60] == HDR_MARKER) begin
+      fail($sformatf("lane 0: readback of %0d beats cut after %0d beats by header %h",
+                     mon_len[g], mon_count[g], b));
+      pop_readback();
+      mon_count[g] = 0;
+    end
     if (mon_count[g] == 0) begin
       mon_beats[g] = {};
       if (b[63:60] != HDR_MARKER) begin
@@ -644,16 +802,31 @@ module csm_top_tb;
         mon_req[g]  = exp_req[g].pop_front();
         mon_type[g] = 4;
         mon_len[g]  = 26;
+        if (g == 0 && cycle >= rate_from && cycle < rate_to) begin
+          rate_count++;
+          if (rate_last >= 0 && cycle - rate_last > rate_gap) rate_gap = cycle - rate_last;
+          rate_last = cycle;
+        end
       end else if (b[59:56] == 4'h5 && g == 0) begin
         if (rb_len.size() == 0) begin
           fail($sformatf("lane 0: readback packet %h with no read waiting", b));
           return;
         end
-        mon_type[g] = 5;
-        mon_len[g]  = rb_len[0] + 2;
+        mon_type[g]    = 5;
+        mon_len[g]     = rb_len[0] + 2;
+        rb_first_cycle = cycle;
       end else begin
         fail($sformatf("lane %0d: header %h of unknown type", g, b));
         return;
+      end
+    end
+    // a read that a csi reset lost leaves no readback, so the length decides
+    if (mon_type[g] == 5 && mon_count[g] == 1) begin
+      while (rb_len.size() > 1 && rb_optional[0] && b !== 64'(rb_len[0])) pop_readback();
+      mon_len[g] = rb_len[0] + 2;
+      if (b !== 64'(rb_len[0])) begin
+        fail($sformatf("lane 0: readback length beat %h, expected %0d", b, rb_len[0]));
+        mon_len[g] = int'(b[5:0]) + 2;
       end
     end
     mon_beats[g].push_back(b);
@@ -819,6 +992,13 @@ module csm_top_tb;
     foreach (addrs[k]) put_beat({24'd0, 8'(addrs[k]), 32'd0});
   endtask
 
+  // addresses 0 to 5 in turn
+  task automatic put_read_cycled(int count);
+    int addrs [$];
+    for (int k = 0; k < count; k++) addrs.push_back(k % 6);
+    put_read(addrs);
+  endtask
+
   task automatic put_req(int layer, int subband);
     req_t r;
     r.layer   = 7'(layer);
@@ -847,7 +1027,9 @@ module csm_top_tb;
   function automatic bit egress_idle();
     for (int k = 0; k < 4; k++)
       if (exp_req[k].size() > 0 || mon_count[k] > 0) return 1'b0;
-    return rb_len.size() == 0;
+    foreach (rb_optional[k])
+      if (!rb_optional[k]) return 1'b0;
+    return 1'b1;
   endfunction
 
   task automatic wait_responses();
@@ -910,6 +1092,25 @@ module csm_top_tb;
     csi_rst_n <= #1ps 1'b0;
     csi_cycles(csi_len);
     csi_rst_n <= #1ps 1'b1;
+  endtask
+
+  // csi reset asserted a number of csi_clk edges after the last queued beat
+  // is taken, by the driver itself so that the count is exact
+  task automatic reset_csi_after_beat(int delay, int csi_len);
+    csi_reset_delay = delay;
+    csi_reset_len   = csi_len;
+    csi_reset_edge  = -1;
+    csi_reset_beat  = beats_accepted + csi_q.size();
+    while (csi_reset_edge < 0 || csi_cycle <= csi_reset_edge + csi_len) @(posedge csi_clock);
+    csi_reset_beat = -1;
+    csi_reset_edge = -1;
+  endtask
+
+  // csi reset a number of core_clk cycles after the last queued beat is taken
+  task automatic reset_csi_after_cycles(int delay, int csi_len);
+    wait_csi_drained();
+    while (cycle < last_beat_cycle + delay) @(posedge core_clock);
+    reset_csi(csi_len);
   endtask
 
   function automatic longint norm_of(beat_t payload [24]);
@@ -1514,8 +1715,156 @@ module csm_top_tb;
     scan_clocked_traffic();
   endtask
 
+  // ==========================================================================
+  // CSI reset against configuration packets and drops
+  // ==========================================================================
+
+  // csi reset while lane group 0 sends the readback
+  task automatic csi_reset_in_readback(int count, int sent);
+    longint start;
+    wait_quiet();
+    put_read_cycled(count);
+    start = cycle;
+    while (!(mon_type[0] == 5 && mon_count[0] >= sent + 2)) begin
+      @(posedge core_clock);
+      if (cycle - start > 5000) begin
+        fail($sformatf("no readback for a read of %0d addresses", count));
+        return;
+      end
+    end
+    reset_csi(5);
+    put_read('{8'h00, 8'h05});
+    wait_quiet();
+  endtask
+
+  // The core side has begun a configuration packet by BEGUN_CYCLES core_clk
+  // cycles after its last beat. An earlier reset may lose the packet whole
+  // instead, so its readback is then optional and the registers may keep
+  // their old values.
+  task automatic csi_reset_after_config(bit read, int delay);
+    int range_before;
+    int scratch_before;
+    int drops_before;
+    put_write(8'h03, 0);
+    wait_quiet();
+    if (!read) begin
+      put_beat(ingress_header(7, 0, 0));
+      wait_csi_drained();
+    end
+    range_before   = reg_range;
+    scratch_before = reg_scratch;
+    drops_before   = reg_drops;
+    if (read) begin
+      put_read_cycled(32);
+    end else begin
+      put_beat(ingress_header(1, 0, 0));
+      put_beat(64'd32);
+      for (int k = 0; k < 31; k++) put_beat({24'd0, 8'h05, 32'h1000 + k});
+      put_beat({24'd0, 8'h03, 32'd0});
+    end
+    wait_csi_drained();
+    if (delay < BEGUN_CYCLES && read) rb_optional[rb_optional.size() - 1] = 1'b1;
+    if (delay < BEGUN_CYCLES && !read) begin
+      alt_valid   = 1'b1;
+      alt_range   = range_before;
+      alt_scratch = scratch_before;
+      alt_drops   = drops_before;
+    end
+    reset_csi_after_cycles(delay, 5);
+    put_read('{8'h05, 8'h03});
+    wait_quiet();
+    drop_optional_readbacks();
+
+    // fresh writes make both outcomes agree again
+    put_write(8'h03, 0);
+    put_write(8'h05, 32'h5A00 + delay);
+    wait_csi_drained();
+    alt_valid = 1'b0;
+  endtask
+
+  // a packet error found at the ingress a few csi_clk cycles before the reset
+  task automatic csi_reset_after_drop(int kind, int delay);
+    int layer;
+    layer = 100 + delay % 8;
+    put_write(8'h03, 0);
+    wait_quiet();
+    case (kind)
+      // bad type
+      0: put_beat(ingress_header(3 + delay % 13, 0, 0));
+      // subband over 12
+      1: put_beat(ingress_header(0, layer, 13));
+      // length over 32
+      2: begin
+        put_beat(ingress_header(0, layer, 0));
+        put_beat(64'd40);
+      end
+      // configuration length 0
+      3: begin
+        put_beat(ingress_header(1, 0, 0));
+        put_beat(64'd0);
+      end
+      // set cut by a header, whose own packet the reset then cuts
+      4: begin
+        put_beat(ingress_header(0, layer, 0));
+        put_beat(64'd4);
+        put_beat(cand_beat(strong_cand()));
+        put_beat(ingress_header(0, 110, 0));
+      end
+      // surplus beat after a set
+      default: begin
+        put_set(layer, 0, {strong_cand()});
+        put_beat(64'd1);
+      end
+    endcase
+    reset_csi_after_beat(delay, 5);
+    put_read('{8'h03});
+    wait_quiet();
+  endtask
+
+  // a ready layer's subband 0 set cut by a header of a bad type
+  task automatic csi_reset_after_cut_set(int layer, int payload, int delay, int csi_len);
+    put_write(8'h03, 0);
+    put_report(layer, 2);
+    wait_quiet();
+    put_beat(ingress_header(0, layer, 0));
+    put_beat(64'd8);
+    for (int k = 0; k < payload; k++) put_beat(cand_beat(strong_cand()));
+    put_beat(ingress_header(3 + payload, 0, 0));
+    reset_csi_after_cycles(delay, csi_len);
+    wait_settled();
+    put_req(layer, 0);
+    put_req(layer, payload);
+    put_req(layer, 12);
+    put_read('{8'h03});
+    wait_quiet();
+  endtask
+
+  // surplus beats after a subband 12 set, straight after it or once stored
+  task automatic csi_reset_after_surplus(int layer, int kind, int delay, bit late);
+    put_write(8'h03, 0);
+    wait_quiet();
+    put_report(layer, kind);
+    if (late) wait_settled();
+    put_beat(64'd5);
+    reset_csi_after_cycles(delay, 4 + delay % 3);
+    wait_settled();
+    put_req(layer, 0);
+    put_req(layer, 6);
+    put_req(layer, 12);
+    read_all_registers();
+  endtask
+
   task automatic test_reset_csi();
     int layers [4];
+    int read_counts [11];
+    int read_sent [11];
+    int config_delays [24];
+    int layer;
+    int kind;
+    int payload;
+    int delay;
+    int length;
+    bit late;
     for (int g = 0; g < 4; g++) layers[g] = 32 * g + 17;
     foreach (layers[g]) put_report(layers[g], 0);
     put_write(8'h05, 32'hCAFE_F00D);
@@ -1568,6 +1917,36 @@ module csm_top_tb;
     request_layer(63);
     wait_quiet();
     read_all_registers();
+
+    // configuration packets that the core side had begun finish whole
+    rule = RULE_CSI_CONFIG;
+    read_counts = '{32, 32, 32, 32, 32, 16, 16, 8, 8, 4, 1};
+    read_sent   = '{ 5,  0,  1, 13, 29,  3, 14, 0, 6, 2, 0};
+    foreach (read_counts[k]) csi_reset_in_readback(read_counts[k], read_sent[k]);
+    config_delays = '{0, 5, 10, 15, 25, 40, 60,
+                      0, 4, 8, 12, 15, 16, 20, 24, 28, 32, 36, 40, 44, 48, 52, 56, 60};
+    foreach (config_delays[k]) csi_reset_after_config(k < 7, config_delays[k]);
+    read_all_registers();
+
+    // drops found at the ingress are counted, with their flag clears
+    rule = RULE_CSI_DROPS;
+    for (int k = 0; k < 54; k++) csi_reset_after_drop(k / 9, k % 9);
+    for (int k = 0; k < 16; k++) begin
+      payload = k / 2;
+      layer   = (k % 2 == 0) ? 96 + payload     : 64 + payload;
+      delay   = (k % 2 == 0) ? 2 + payload % 6  : 7 - payload % 6;
+      length  = (k % 2 == 0) ? 4 + payload % 3  : 6 - payload % 3;
+      csi_reset_after_cut_set(layer, payload, delay, length);
+    end
+    for (int k = 0; k < 25; k++) begin
+      late  = k >= 20;
+      delay = late ? 3 * (k - 20) : 4 + 4 * (k / 2);
+      kind  = (late || k % 2 == 0) ? 2 : 0;
+      layer = late ? 30 : ((kind == 2) ? 40 : 50) + delay / 4;
+      csi_reset_after_surplus(layer, kind, delay, late);
+    end
+    rule = "";
+    read_all_registers();
   endtask
 
   task automatic test_credit();
@@ -1612,9 +1991,91 @@ module csm_top_tb;
     wait_quiet();
   endtask
 
+  // ==========================================================================
+  // SETS order and readback pace
+  // ==========================================================================
+
+  // SETS read right behind sets of several sizes
+  task automatic sets_in_packet_order();
+    int    sizes [6];
+    int    gaps [5];
+    cand_t cands [$];
+    sizes = '{3, 0, 1, 8, 16, 32};
+    gaps  = '{0, 5, 15, 40, 60};
+    foreach (sizes[k]) begin
+      wait_quiet();
+      foreach (gaps[j]) begin
+        cands = {};
+        for (int n = 0; n < sizes[k]; n++) cands.push_back(strong_cand());
+        put_set(5, 0, cands);
+        if (gaps[j] > 0) begin
+          wait_csi_drained();
+          core_cycles(gaps[j]);
+        end
+        put_read('{8'h02});
+      end
+    end
+
+    // the first sets of a report, a set out of order, a set with surplus beats
+    wait_quiet();
+    for (int s = 0; s < 5; s++) put_set(6, s, {strong_cand(), strong_cand()});
+    put_read('{8'h02, 8'h03});
+    put_set(6, 9, {strong_cand()});
+    put_read('{8'h02, 8'h03});
+    put_set(7, 0, {strong_cand(), strong_cand(), strong_cand()});
+    put_beat(64'd3);
+    put_read('{8'h02, 8'h03});
+    wait_quiet();
+  endtask
+
+  task automatic readback_dense();
+    int lengths [8];
+    lengths = '{1, 2, 3, 4, 6, 8, 16, 32};
+    foreach (lengths[k]) begin
+      wait_quiet();
+      check_dense = 1'b1;
+      put_read_cycled(lengths[k]);
+      wait_quiet();
+      check_dense = 1'b0;
+    end
+  endtask
+
+  // reads of up to 4 addresses while lane group 0 answers requests back to back
+  task automatic readback_rate(int layer, int count, int period);
+    int     addrs [$];
+    int     choices [4];
+    longint next_read;
+    choices = '{8'h00, 8'h01, 8'h05, 8'h06};
+    for (int k = 0; k < count; k++) addrs.push_back(choices[k]);
+    wait_quiet();
+    for (int n = 0; n < 260; n++) put_req(layer, n % 13);
+    next_read  = cycle;
+    rate_from  = cycle + 256;
+    rate_to    = rate_from + 6400;
+    rate_count = 0;
+    rate_last  = -1;
+    rate_gap   = 0;
+    while (cycle < rate_to) begin
+      if (cycle >= next_read) begin
+        put_read(addrs);
+        next_read += period;
+      end
+      @(posedge core_clock);
+    end
+    $display("readback pace: a read of %0d addresses every %0d cycles, %0d weight packets in 6400 cycles, longest gap %0d",
+             count, period, rate_count, rate_gap);
+    if (req_q.size() == 0) fail("request queue ran dry inside the rate window");
+    if (rate_count < 200)
+      fail($sformatf("lane group 0 carried %0d weight packets in 6400 cycles with a read of %0d addresses every %0d cycles, expected 200",
+                     rate_count, count, period));
+    wait_quiet();
+  endtask
+
   task automatic test_config_readback();
     int    addrs [$];
     cand_t cands [$];
+    int    read_counts [5];
+    int    read_periods [5];
 
     put_read('{8'h00});
     put_write(8'h05, 32'hFFFF_FFFF);
@@ -1663,6 +2124,21 @@ module csm_top_tb;
     wait_quiet();
     counters_exact = 1'b1;
     put_write(8'h03, 32'h1);
+    read_all_registers();
+
+    rule = RULE_SETS_ORDER;
+    sets_in_packet_order();
+
+    rule = RULE_RB_DENSE;
+    readback_dense();
+
+    rule = RULE_RB_RATE;
+    put_report(8, 1);
+    wait_settled();
+    read_counts  = '{4, 4, 1, 2, 3};
+    read_periods = '{128, 64, 128, 96, 48};
+    foreach (read_counts[k]) readback_rate(8, read_counts[k], read_periods[k]);
+    rule = "";
     read_all_registers();
   endtask
 
