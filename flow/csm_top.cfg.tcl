@@ -148,8 +148,11 @@ set bump_origin(VSS)    {50.0 29.0}
 
 # The strips and channels make the free area six times the logic. A fixed
 # density packs the top logic into the west end, and the keep-outs below stop
-# it spilling east along the strips during global placement.
-set place_density        0.60
+# it spilling east along the strips during global placement. At 0.60 the
+# logic left the placer almost no filler area once it had grown by 4.8%
+# (2,844 to 2,982 um2 synthesized), and global placement diverged, as it did
+# at 0.63; 0.66 converged (run r25).
+set place_density        0.66
 set tap_distance        25.0
 
 # Electrical repair aims this many percent under the slew limit at
