@@ -21,6 +21,8 @@ module csm_top_tb;
   localparam string RULE_SETS_ORDER = "interface specification, section 8.1: a read of SETS counts every candidate set that arrived before the read packet";
   localparam string RULE_RB_RATE    = "interface specification, sections 7.4 and 7.5: a readback of up to 6 beats costs lane group 0 no weight packet";
   localparam string RULE_RB_DENSE   = "interface specification, section 7.4: on an idle lane group 0 the beats of one readback packet leave in consecutive cycles";
+  localparam string RULE_CORE_HELD  = "interface specification, sections 7.1, 9.1 and 9.3: a core reset empties the request register, so a request waiting there is never answered";
+  localparam string RULE_CSI_SELECT = "interface specification, section 9.2: a csi reset abandons a set whose selection on the core side has not finished";
 
   // ==========================================================================
   // Clocks, resets and ports
@@ -277,6 +279,12 @@ module csm_top_tb;
   longint   csi_reset_edge  = -1;
   int       csi_reset_delay = 0;
   int       csi_reset_len   = 0;
+
+  // core_clk edges at buffer handover and at reset entry
+  longint   handover_edge   = -1;
+  longint   handover_cycle  = 0;
+  longint   entry_cycle     = 0;
+  int       last_read_hits  = 0;
 
   // ==========================================================================
   // Reporting
@@ -590,6 +598,8 @@ module csm_top_tb;
     beat_t b;
 
     csi_cycle++;
+    if (csi_cycle == handover_edge) handover_cycle = cycle;
+    if (csi_cycle == csi_reset_edge + 1) entry_cycle = cycle;
 
     // resets
     if (!csi_rst_n) begin
@@ -630,7 +640,10 @@ module csm_top_tb;
       if (csi_rst_edges == 0 && csi_core_edges == 0) model_beat(b, cycle);
       beats_accepted++;
       last_beat_cycle = cycle;
-      if (beats_accepted == csi_reset_beat) csi_reset_edge = csi_cycle + csi_reset_delay;
+      if (beats_accepted == csi_reset_beat) begin
+        csi_reset_edge = csi_cycle + csi_reset_delay;
+        handover_edge  = csi_cycle + 4;
+      end
     end
 
     // placed csi reset, asserted just after the edge at which it falls due
@@ -1677,6 +1690,58 @@ module csm_top_tb;
     read_all_registers();
   endtask
 
+  // A request waits in the request register behind 6 unanswered requests of
+  // lane group 2, whose credit is held low, when the core domain is reset.
+  task automatic core_reset_request_held();
+    int     group;
+    int     layer;
+    longint taken;
+    longint start;
+    group = 2;
+    layer = 32 * group + 11;
+    wait_quiet();
+    rule = RULE_CORE_HELD;
+    credit_mode[group] = 2;
+    core_cycles(4);
+
+    // seven requests, then one for lane group 1
+    taken = reqs_accepted;
+    for (int n = 0; n < 7; n++) put_req(layer, n);
+    put_req(layer - 32, 2);
+    start = cycle;
+    while (reqs_accepted < taken + 7 && cycle - start < 200) @(posedge core_clock);
+    if (reqs_accepted != taken + 7)
+      fail($sformatf("lane group %0d with credit low took %0d requests, expected 7", group, reqs_accepted - taken));
+
+    // req_ready low behind the seventh
+    repeat (64) begin
+      @(posedge core_clock);
+      if (req_ready) begin
+        fail($sformatf("req_ready high with a request held behind 6 unanswered ones of lane group %0d", group));
+        break;
+      end
+    end
+    if (reqs_accepted != taken + 7)
+      fail($sformatf("%0d requests taken past the one held for lane group %0d", reqs_accepted - taken - 7, group));
+
+    @(posedge core_clock);
+    core_rst_n <= #1ps 1'b0;
+    @(posedge core_clock);
+    req_q = {};
+    credit_mode[group] = 0;
+    csi_cycles(8);
+    @(posedge core_clock);
+    core_rst_n <= #1ps 1'b1;
+    while (req_ready_rise < 0) @(posedge core_clock);
+
+    // nothing answers the lost requests
+    core_cycles(200);
+    put_req(layer, 12);
+    put_req(layer - 32, 5);
+    wait_quiet();
+    rule = "";
+  endtask
+
   // traffic with test_mode at 1 and scan_en at 0, both domains on scan_clk
   // and both resets taken straight from the ports
   task automatic scan_clocked_traffic();
@@ -1712,6 +1777,7 @@ module csm_top_tb;
     core_reset_in_traffic(1'b0);
     core_reset_in_traffic(1'b1);
     core_reset_behind_reads();
+    core_reset_request_held();
     scan_clocked_traffic();
   endtask
 
@@ -1854,6 +1920,41 @@ module csm_top_tb;
     read_all_registers();
   endtask
 
+  // A set's last candidate is read no earlier than in the cycle that ends
+  // count + 5 core_clk edges after the first core_clk edge behind the fourth
+  // csi_clk edge after its last beat. The ingress pipeline and the buffer
+  // write take the four csi_clk edges, the buffer handover takes two core_clk
+  // edges through its synchronizer, and the reader issues the descriptor read
+  // and then one candidate read a cycle, each used 3 cycles after issue. A
+  // csi reset marks the buffer stale at the first csi_clk edge that samples
+  // it low, and the reader sees the mark from the second core_clk edge after
+  // that one. A set still being read then must be abandoned, which holds when
+  // the mark is seen no later than count + 4 edges after the first edge above.
+  // A later reset may leave the set stored.
+  task automatic csi_reset_in_selection(int count, int delay);
+    cand_t  cands [$];
+    int     lost;
+    longint margin;
+    bit     stored;
+    wait_quiet();
+    for (int k = 0; k < count; k++) cands.push_back(strong_cand());
+    put_set(16 + count, 0, cands);
+    reset_csi_after_beat(delay, 5);
+    margin = handover_cycle + count + 3 - entry_cycle;
+    if (margin == 0) last_read_hits++;
+
+    // outcome read from SETS
+    lost = sets_lost;
+    put_read('{8'h02});
+    wait_quiet();
+    stored = sets_lost == lost;
+    $display("%s: set of %0d, csi reset %0d csi_clk cycles after its last beat, seen by the reader %0d cycles ahead of its last read: %s",
+             test_name, count, delay + 1, margin, stored ? "stored" : "abandoned");
+    if (stored && margin >= 0)
+      fail($sformatf("set of %0d stored although the csi reset reached the reader %0d cycles ahead of its last candidate read",
+                     count, margin));
+  endtask
+
   task automatic test_reset_csi();
     int layers [4];
     int read_counts [11];
@@ -1945,6 +2046,12 @@ module csm_top_tb;
       layer = late ? 30 : ((kind == 2) ? 40 : 50) + delay / 4;
       csi_reset_after_surplus(layer, kind, delay, late);
     end
+
+    // resets across the end of selection
+    rule = RULE_CSI_SELECT;
+    for (int count = 7; count <= 12; count++)
+      for (int k = 0; k < 6; k++) csi_reset_in_selection(count, (2 * count) / 3 + 3 + k);
+    if (last_read_hits == 0) fail("no csi reset of the sweep reached the reader in the cycle of a last candidate read");
     rule = "";
     read_all_registers();
   endtask
