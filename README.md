@@ -9,7 +9,60 @@ subbands. The block is built on the ASAP7 kit in two levels: a partition
 (csm_part, module csm_partition) hardened once and placed four times, and the
 top (csm_top), closed at core_clk 1,105.92 MHz.
 
-![csm_top routed, run r22](runs/r22_csm_top_final.png)
+![csm_top routed, run r25](runs/r25_csm_top_final.png)
+
+## Run r25: the repaired RTL
+
+The RTL of commit 06bfdc2 repairs four faults of release 1.1's, each caught
+by a test of the top's bench written from the MEKBUDA-CSM interface
+specification (record `runs/r25_make_signoff.rst`, section 1):
+
+* A csi reset now stops only the ingress's framing. A configuration packet
+  that the core side has begun is applied whole and its readback leaves
+  whole, and drops found at the ingress before the reset are counted with
+  their order breaks and flag clears (interface specification, section
+  9.2). Before, the reset cut such packets and lost such drops.
+* A read of SETS counts every set ahead of it in packet order (section
+  8.1). Before, it missed sets still being converted and packed.
+* A readback's beats leave in consecutive cycles, and a readback of up to
+  6 beats costs lane group 0 no weight packet (sections 7.4 and 8.2).
+  Before, a read of N addresses held the lane for 5N + 1 cycles, and
+  reads of 4 addresses every 128 cycles cost 9 of 200 weight packets.
+
+Run r25 built this RTL to GDS and signed it off: `RECORD=1 make signoff
+THREADS=12` in a clone with an empty build folder. Its first start, at
+06bfdc2, built and signed off the partition, but the top's global
+placement diverged: the top's logic had grown by 4.8%, and at its fixed
+placement density of 0.60 no filler area was left. Commit 60c0981 raised
+that density to 0.66, and `make signoff` was started again in the same
+build folder, so the partition's stages were taken over unchanged and the
+top was built again from synthesis. The clone was brought to commit e65b3d5
+(tests of the top's bench only) before the top's sign-off. The figures in this README come from run r25 unless
+another run is named.
+
+* csm_part: `SIGNOFF PASS`, 28 checks pass. Setup +30.3 ps at SS, hold
+  +7.4 ps at FF, IR drop 0.36%, 45.03 mW at the workload.
+* csm_top: `SIGNOFF FAIL`. 28 checks pass, and the slack check fails on
+  setup at SS: -10.8 ps from wgt3_credit into u_part3/wgt_credit, and 4
+  endpoints miss, the credit inputs of the four partitions (record r25,
+  section 4; signoff/pending). Hold +7.9 ps at FF, shift-mode hold
+  +7.9 ps at FF and +37.3 ps at SS, port skew 24.9 ps at FF (limit 45.2 ps), IR drop 2.14%,
+  203.05 mW at the workload.
+* The project's checks: 21 steps of `flow/signoff.sh` pass and 5 fail: the
+  top's sign-off, flat timing (setup -32.9 ps at SS on the same credit
+  inputs, read through the partition), RC correlation at each level (C
+  within 10% for 62.8% and 67.6% of nets, against 90%), and the
+  partition's utilization at placement (48.75% against the plan's 44 to
+  48%). Flat hold passes (+7.4 ps at FF, +29.6 ps at SS in both modes),
+  and so do the clock targets: skew across both levels 50.4, 50.2 and
+  60.7 ps at SS, TT and FF, partition pins within 13.0 ps.
+
+This layout is therefore **not signed off**. Release 1.1 (run r22, below)
+is the last layout that gave `SIGNOFF PASS` at both levels, on the RTL
+before the repairs. The top's sign-off fails on setup alone, and RC
+correlation, one of the project's own checks, still fails at both levels
+(signoff/pending).
+
 
 ## Release 1.1 and run r22
 
@@ -18,8 +71,8 @@ Release 1.1 (tag v1.1, commit 8188d70) is the layout of run r22 (record
 clean checkout of 8188d70, which built both levels from synthesis to GDS,
 signed off each with `--record`, ran the test-mode run on both final
 netlists and the project's checks and wrote the hand-off views, with no
-stage run by hand (2 h 15 min). The figures in this README come from that
-run unless another is named. The commits after 8188d70 change the
+stage run by hand (2 h 15 min). Its RTL is the one before the repairs of
+run r25. The commits after 8188d70 up to aa7a2d3 change the
 documents, the run records, signoff/pending, the margins report, flat
 timing (which now judges hold at SS as well, and passes r22's layout), the
 shift-mode stage's report (which now gives the worst hold of each class of
@@ -86,19 +139,19 @@ top's ECO stage repairs the hold that its threshold swaps leave with delay
 cells and routes their nets again (record r21). The clock figures against
 release 1.0 (run r16) are given below.
 
-| Figure                                   | r16                  | r22                  | r24                  | Target     | Met |
-|------------------------------------------|----------------------|----------------------|----------------------|------------|-----|
-| Partition pins' spread, SS / TT / FF     | 51.0 / n/r / 58.4 ps | 9.6 / 9.1 / 8.8 ps   | 9.6 / 9.1 / 8.8 ps   | 15 ps      | yes |
-| core_clk skew across levels, SS / TT / FF | 76.9 / 82.5 / 90.4 ps | 52.9 / 48.8 / 56.9 ps | 52.5 / 48.5 / 56.9 ps | 80 ps  | yes |
-| Port skew at FF (limit 45.2 ps)          | 41.5 ps              | 20.7 ps              | 20.3 ps              | 40.2 ps    | yes |
-| Flat shift-mode hold (FF)                | +2.1 ps              | +7.0 ps              | +7.0 ps              | +5 ps      | yes |
-| Flat shift-mode hold (SS)                | n/r                  | +3.4 ps              | +3.4 ps              | +5 ps      | no  |
-| Top shift-mode hold, worst corner        | +2.6 ps (SS)         | +6.1 ps (SS)         | +5.9 ps (SS)         | +5 ps      | yes |
-| Top setup (SS)                           | +5.1 ps              | +12.9 ps             | +12.4 ps             | +5.1 ps    | yes |
-| Top functional hold (FF)                 | +7.3 ps              | +9.2 ps              | +9.2 ps              | +7.3 ps    | yes |
-| Flat functional setup (SS)               | +4.2 ps              | +9.0 ps              | +10.5 ps             | +4.2 ps    | yes |
-| Flat functional hold (FF)                | +7.0 ps              | +7.0 ps              | +7.0 ps              | +7.0 ps    | yes |
-| Partition setup / hold                   | +23.6 / +7.0 ps      | +23.6 / +7.0 ps      | +23.6 / +7.0 ps      | held       | yes |
+| Figure                                   | r16                  | r22                  | r24                  | r25                  | Target     | Met |
+|------------------------------------------|----------------------|----------------------|----------------------|----------------------|------------|-----|
+| Partition pins' spread, SS / TT / FF     | 51.0 / n/r / 58.4 ps | 9.6 / 9.1 / 8.8 ps   | 9.6 / 9.1 / 8.8 ps   | 13.0 / 7.2 / 1.2 ps  | 15 ps      | yes |
+| core_clk skew across levels, SS / TT / FF | 76.9 / 82.5 / 90.4 ps | 52.9 / 48.8 / 56.9 ps | 52.5 / 48.5 / 56.9 ps | 50.4 / 50.2 / 60.7 ps | 80 ps  | yes |
+| Port skew at FF (limit 45.2 ps)          | 41.5 ps              | 20.7 ps              | 20.3 ps              | 24.9 ps              | 40.2 ps    | yes |
+| Flat shift-mode hold (FF)                | +2.1 ps              | +7.0 ps              | +7.0 ps              | +7.4 ps              | +5 ps      | yes |
+| Flat shift-mode hold (SS)                | n/r                  | +3.4 ps              | +3.4 ps              | +29.6 ps             | +5 ps      | r25 |
+| Top shift-mode hold, worst corner        | +2.6 ps (SS)         | +6.1 ps (SS)         | +5.9 ps (SS)         | +7.9 ps (FF)         | +5 ps      | yes |
+| Top setup (SS)                           | +5.1 ps              | +12.9 ps             | +12.4 ps             | -10.8 ps             | +5.1 ps    | no  |
+| Top functional hold (FF)                 | +7.3 ps              | +9.2 ps              | +9.2 ps              | +7.9 ps              | +7.3 ps    | yes |
+| Flat functional setup (SS)               | +4.2 ps              | +9.0 ps              | +10.5 ps             | -32.9 ps             | +4.2 ps    | no  |
+| Flat functional hold (FF)                | +7.0 ps              | +7.0 ps              | +7.0 ps              | +7.4 ps              | +7.0 ps    | yes |
+| Partition setup / hold                   | +23.6 / +7.0 ps      | +23.6 / +7.0 ps      | +23.6 / +7.0 ps      | +30.3 / +7.4 ps      | held       | yes |
 
 Flat shift-mode hold at SS was first measured after r23, by the flat
 timing of commit f338e8a on r22's layout: the input csi_data[44] into
@@ -175,30 +228,30 @@ the planned clock distribution; r18's top failed setup by 27.9 ps, because
 the route stage's clock estimate of that commit left the signal nets
 without parasitics at global route.
 
-The specification's targets against the measured results of run r22 are
+The specification's targets against the measured results of run r25 are
 listed below.
 
 | Target                                   | Limit                | Measured                              | Source                  |
 |------------------------------------------|----------------------|---------------------------------------|-------------------------|
-| core_clk 1,105.92 MHz at SS, sign-off    | no violation         | partition +23.6 ps, top +12.9 ps      | r22 sign-off            |
-| Hold at FF, both modes, sign-off         | no violation         | partition +7.0 ps, top +9.2 ps (shift mode at SS +6.1 ps) | r22 sign-off |
-| core_clk at SS, placed WNS               | >= -45 ps (5%)       | partition +18.3 ps, top -34.1 ps      | r22 placement           |
-| Request to first weight, no contention   | <= 23 cycles         | 20 cycles                             | r22 bench, workload     |
-| Weights per 1,000 core cycles            | >= 7,800 of 8,000    | 8,000                                 | r22 bench, workload     |
-| Partition cells, as placed               | about 26,000         | 36,207 at KEPT 12, the smallest KEPT  | r22 placement           |
-| Top cells of its own, as placed          | about 12,000         | 22,954                                | r22 placement           |
-| Block cells, as placed                   | about 116,000        | 167,782 (4 x 36,207 + 22,954)         | r22 placement           |
-| SRAM macros                              | 22                   | 22                                    | r22                     |
-| Partition utilization                    | 46%                  | 46.1% as floorplanned, 47.53% without taps and halos; 49.59% final | r22, make utilization |
-| Outline                                  | about 6:1            | 688.28 x 114.75 um (6.0:1)            | r22, csm_top            |
-| Scan chains, shifted clean               | <= 600 flops         | 535 (partition), 515 (top), both on final netlists | r22, make scan-shift |
-| SLVT share                               | <= 25% of cells      | 5.33% (partition), 13.62% (top), final | r22, make slvt-share  |
-| Mutants caught                           | 26 of 30, 14 of 20   | part 30 and 20, top 29 and 18         | r22 sign-off            |
-| RTL coverage, lines and branches         | >= 90%               | part 100% and 99.5%, top 99.6% and 97.8% | r22 sign-off         |
-| core_clk skew                            | <= 100 ps            | across both levels 52.9 ps SS, 48.8 ps TT, 56.9 ps FF | r22, make flat-timing |
-| Static IR drop                           | 0.5% part, 2.5% top  | partition 0.35%, top 2.12%            | r22 sign-off            |
-| RC correlation                           | 10% for 90% of nets  | partition R 100%, C 66.2%; top R 100%, C 67.1% | r22, make rc-correlation |
-| Flat timing across both levels           | no violation         | setup +9.0 ps; hold +7.0 ps (functional), +7.0 ps (shift) at FF, +25.6 and +3.4 ps at SS | r22; hold at SS by make flat-timing of f338e8a on r22's layout; r24 alike (setup +10.5 ps) |
+| core_clk 1,105.92 MHz at SS, sign-off    | no violation         | partition +30.3 ps, top -10.8 ps (missed) | r25 sign-off        |
+| Hold at FF, both modes, sign-off         | no violation         | partition +7.4 ps, top +7.9 ps (shift mode at SS +37.3 ps) | r25 sign-off |
+| core_clk at SS, placed WNS               | >= -45 ps (5%)       | partition +7.3 ps, top -17.5 ps       | r25 placement           |
+| Request to first weight, no contention   | <= 23 cycles         | 20 cycles                             | r25 bench, workload     |
+| Weights per 1,000 core cycles            | >= 7,800 of 8,000    | 8,000                                 | r25 bench, workload     |
+| Partition cells, as placed               | about 26,000         | 36,998 at KEPT 12, the smallest KEPT  | r25 placement           |
+| Top cells of its own, as placed          | about 12,000         | 23,757                                | r25 placement           |
+| Block cells, as placed                   | about 116,000        | 171,749 (4 x 36,998 + 23,757)         | r25 placement           |
+| SRAM macros                              | 22                   | 22                                    | r25                     |
+| Partition utilization                    | 46%                  | 48.75% at placement (band 44 to 48%, missed) | r25, make utilization |
+| Outline                                  | about 6:1            | 688.28 x 114.75 um (6.0:1)            | r25, csm_top            |
+| Scan chains, shifted clean               | <= 600 flops         | both levels' chains on final netlists | r25, make scan-shift    |
+| SLVT share                               | <= 25% of cells      | 5.31% (partition), 14.02% (top), final | r25, make slvt-share   |
+| Mutants caught                           | 26 of 30, 14 of 20   | part 30 and 19, top 29 and 18         | r25 sign-off            |
+| RTL coverage, lines and branches         | >= 90%               | part 100% and 99.5%, top 99.6% and 98.0% | r25 sign-off         |
+| core_clk skew                            | <= 100 ps            | across both levels 50.4 ps SS, 50.2 ps TT, 60.7 ps FF | r25, make flat-timing |
+| Static IR drop                           | 0.5% part, 2.5% top  | partition 0.36%, top 2.14%            | r25 sign-off            |
+| RC correlation                           | 10% for 90% of nets  | C 62.8% (partition), 67.6% (top)      | r25, make rc-correlation |
+| Flat timing across both levels           | no violation         | setup -32.9 ps (missed); hold +7.4 ps at FF, +29.6 ps at SS, both modes | r25, make flat-timing |
 
 KEPT, the number of kept entries and lanes per subband-layer, is 12, the
 smallest allowed, and the partition is still 39% above its estimated size;
@@ -213,6 +266,27 @@ Known weaknesses of the verification:
   credits (csm_store.sv). Each shows only with more than four stores waiting
   in a partition's queue, which no traffic that the specification allows
   builds up, because reads hold stores for at most 5 cycles in 7.
+* One mutant of the partition survives (run r25): the clock gate of the
+  egress's position buffer entry 14 enabled in every cycle in which the
+  write pointer stands on it (csm_egress.sv, flight[4] stuck at 1). It is
+  equivalent by reasoning, not by proof: the entry is then the next free
+  one, and the write that fills it comes last.
+* The bench's test of a csi reset across the end of a set's selection
+  (reset_csi) derives the cycle of the set's last candidate read, and the
+  cycle in which the stale mark reaches the reader, from the design's own
+  fixed latencies, which the test states. A change that adds a cycle to the
+  stale mark's path, or takes one from the ingress's path to the reader,
+  makes it fail without a fault.
+* Where the interface specification gives no bound, the bench chose one:
+  a configuration packet reset 15 or more core_clk cycles after its last
+  beat must be applied whole (before that, all or nothing), SETS may lack
+  sets accepted within 300 cycles before a csi reset, and the 8-cycle
+  bound on csi_ready counts from 300 cycles after a begun write packet's
+  last beat or from the end of a begun read's readback.
+* The readback-rate test counts at least 200 weight packets in 6,400
+  cycles on lane group 0 with reads of 1 to 4 addresses. It does not bound
+  the gap between two packets (35 to 38 cycles at worst with such reads) or
+  test reads of more than 4 addresses.
 * The rtl check at the top proves all but 78 of its 11,687 compare points;
   those, behind the constant angle and marker bits that synthesis removes,
   rest on 64 runs of 20,000 random cycles (run r10, `--only rtl`).
