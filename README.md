@@ -29,16 +29,16 @@ specification (record `runs/r25_make_signoff.rst`, section 1):
   Before, a read of N addresses held the lane for 5N + 1 cycles, and
   reads of 4 addresses every 128 cycles cost 9 of 200 weight packets.
 
-Run r25 built this RTL to GDS and signed it off: `RECORD=1 make signoff
-THREADS=12` in a clone with an empty build folder. Its first start, at
+Run r25 built this RTL to GDS and ran sign-off at both levels: `RECORD=1
+make signoff THREADS=12` in a clone with an empty build folder. Its first start, at
 06bfdc2, built and signed off the partition, but the top's global
 placement diverged: the top's logic had grown by 4.8%, and at its fixed
 placement density of 0.60 no filler area was left. Commit 60c0981 raised
 that density to 0.66, and `make signoff` was started again in the same
 build folder, so the partition's stages were taken over unchanged and the
 top was built again from synthesis. The clone was brought to commit e65b3d5
-(tests of the top's bench only) before the top's sign-off. The figures in this README come from run r25 unless
-another run is named.
+(tests of the top's bench only) before the top's sign-off. The figures in
+this README come from run r25 unless another run is named.
 
 * csm_part: `SIGNOFF PASS`, 28 checks pass. Setup +30.3 ps at SS, hold
   +7.4 ps at FF, IR drop 0.36%, 45.03 mW at the workload.
@@ -46,8 +46,8 @@ another run is named.
   setup at SS: -10.8 ps from wgt3_credit into u_part3/wgt_credit, and 4
   endpoints miss, the credit inputs of the four partitions (record r25,
   section 4; signoff/pending). Hold +7.9 ps at FF, shift-mode hold
-  +7.9 ps at FF and +37.3 ps at SS, port skew 24.9 ps at FF (limit 45.2 ps), IR drop 2.14%,
-  203.05 mW at the workload.
+  +7.9 ps at FF and +37.3 ps at SS, port skew 24.9 ps at FF (limit
+  45.2 ps), IR drop 2.14%, 203.05 mW at the workload.
 * The project's checks: 21 steps of `flow/signoff.sh` pass and 5 fail: the
   top's sign-off, flat timing (setup -32.9 ps at SS on the same credit
   inputs, read through the partition), RC correlation at each level (C
@@ -62,7 +62,6 @@ is the last layout that gave `SIGNOFF PASS` at both levels, on the RTL
 before the repairs. The top's sign-off fails on setup alone, and RC
 correlation, one of the project's own checks, still fails at both levels
 (signoff/pending).
-
 
 ## Release 1.1 and run r22
 
