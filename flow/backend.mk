@@ -38,24 +38,24 @@ BLOCK_GDS := $(if $(filter csm_top,$(LEVEL)),$(BUILD)/csm_part/6_final.gds)
 
 cts: $(PLACE_FROM)
 	@$(STAGE) 5_1_cts "$(OUT)/5_1_cts.odb $(OUT)/5_1_cts.sdc $(OUT)/5_1_cts.rpt" \
-	  flow/cts.tcl flow/scan.tcl flow/checks.tcl $(SETTINGS) $(PLACE_ODB) $(SDC) $(SETUP) $(BLOCK_LIBS) \
+	  flow/cts.tcl flow/scan.tcl flow/checks.tcl flow/hold_guard.tcl $(SETTINGS) $(PLACE_ODB) $(SDC) $(SETUP) $(BLOCK_LIBS) \
 	  -- env INPUT_DB=$(PLACE_ODB) $(OPENROAD) flow/cts.tcl
 
 # Hold in scan shift mode, which the other stages do not time.
 SHIFT_SDC := constraints/$(LEVEL).shift.sdc /opt/signoff/sdc.tcl
 shift-hold: cts
 	@$(STAGE) 5_1_shift "$(OUT)/5_1_shift.odb $(OUT)/5_1_shift.rpt" \
-	  flow/shift_hold.tcl flow/checks.tcl $(SETTINGS) $(OUT)/5_1_cts.odb $(SHIFT_SDC) $(SETUP) $(BLOCK_LIBS) \
+	  flow/shift_hold.tcl flow/checks.tcl flow/hold_guard.tcl $(SETTINGS) $(OUT)/5_1_cts.odb $(SHIFT_SDC) $(SETUP) $(BLOCK_LIBS) \
 	  -- $(OPENROAD) flow/shift_hold.tcl
 
 route: shift-hold
 	@$(STAGE) 5_2_route "$(OUT)/5_2_route.odb $(OUT)/5_2_route.rpt" \
-	  flow/route.tcl flow/checks.tcl flow/endpoints.tcl flow/path_parts.tcl $(SETTINGS) $(OUT)/5_1_shift.odb $(SDC) $(SETUP) $(BLOCK_LIBS) \
+	  flow/route.tcl flow/checks.tcl flow/hold_guard.tcl flow/endpoints.tcl flow/path_parts.tcl $(SETTINGS) $(OUT)/5_1_shift.odb $(SDC) $(SETUP) $(BLOCK_LIBS) \
 	  -- $(ROUTE_LOCK) env ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_HANDOFF=$(ROUTE_HANDOFF) $(OPENROAD) flow/route.tcl
 
 eco: route
 	@$(STAGE) 5_3_eco "$(OUT)/5_3_eco.odb $(OUT)/5_3_eco.rpt" \
-	  flow/eco.tcl flow/checks.tcl flow/path_parts.tcl $(SETTINGS) $(OUT)/5_2_route.odb $(SDC) $(SETUP) $(BLOCK_LIBS) \
+	  flow/eco.tcl flow/checks.tcl flow/hold_guard.tcl flow/path_parts.tcl $(SETTINGS) $(OUT)/5_2_route.odb $(SDC) $(SETUP) $(BLOCK_LIBS) \
 	  $(if $(ECO_SPEF),$(ECO_SPEF)/SS.spef $(ECO_SPEF)/FF.spef) \
 	  -- $(ROUTE_LOCK) env ECO_SPEF=$(ECO_SPEF) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl
 

@@ -103,6 +103,19 @@ set place_slew_margin     0
 set route_slew_margin    20
 
 # ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# Inputs whose nets up to the first fan-out are kept out of hold repair
+# (flow/hold_guard.tcl). wgt_credit's hold is taken inside the partition
+# (csm_part.func.sdc), and its port buffer's net feeds both the skid
+# counters, where hold binds, and the deliver condition into the 64 wgt_data
+# enables, where the pin's setup binds. Unguarded, repair put its delay in
+# front of the port buffer, and the wgt_data paths lost 37 ps of setup at
+# global route (run r26).
+set hold_guard_ports {wgt_credit}
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -8,6 +8,7 @@ set out_dir $::env(OUT_DIR)
 source $::env(TECH_DIR)/setup.tcl
 source flow/$level.cfg.tcl
 source flow/checks.tcl
+source flow/hold_guard.tcl
 set_thread_count $::env(THREADS)
 
 set start [clock seconds]
@@ -1492,7 +1493,7 @@ repair_design
 # of what repair gains, so repair runs twice.
 foreach round {1 2} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold_guarded -hold_margin $hold_margin
   detailed_placement
   estimate_parasitics -placement
 }

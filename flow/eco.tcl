@@ -8,6 +8,7 @@ set out_dir $::env(OUT_DIR)
 source $::env(TECH_DIR)/setup.tcl
 source flow/$level.cfg.tcl
 source flow/checks.tcl
+source flow/hold_guard.tcl
 source flow/path_parts.tcl
 set_thread_count $::env(THREADS)
 
@@ -283,7 +284,7 @@ if {$fix_timing || $marker_nets ne {}} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   }
   if {$fix_timing} {
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    repair_hold_guarded -hold_margin $hold_margin -setup_margin $setup_margin
     set repaired 1
   }
 

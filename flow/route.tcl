@@ -8,6 +8,7 @@ set out_dir $::env(OUT_DIR)
 source $::env(TECH_DIR)/setup.tcl
 source flow/$level.cfg.tcl
 source flow/checks.tcl
+source flow/hold_guard.tcl
 source flow/endpoints.tcl
 source flow/path_parts.tcl
 set_thread_count $::env(THREADS)
@@ -174,7 +175,7 @@ estimate_routes
 # repair runs twice, each time on the routes of the round before.
 foreach round {1 2} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold_guarded -hold_margin $hold_margin
 
   global_route -start_incremental
   detailed_placement

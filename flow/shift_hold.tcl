@@ -19,6 +19,7 @@ set out_dir $::env(OUT_DIR)
 source $::env(TECH_DIR)/setup.tcl
 source flow/$level.cfg.tcl
 source flow/checks.tcl
+source flow/hold_guard.tcl
 set_thread_count $::env(THREADS)
 
 set start [clock seconds]
@@ -256,7 +257,7 @@ if {$repair && min($ss_before, $ff_before) < $top_margin} {
   foreach inst [$block getInsts] {
     dict set was [$inst getName] [$inst getPlacementStatus]
   }
-  repair_timing -hold -hold_margin $base_margin
+  repair_hold_guarded -hold_margin $base_margin
 
   # Endpoints of paths from a port into a tree behind the scan delay chain
   # or into a partition under the port margin; of other paths from a port or another tree, or
@@ -295,13 +296,13 @@ if {$repair && min($ss_before, $ff_before) < $top_margin} {
     if {$others ne {}} {
       set_false_path -hold -to $others
     }
-    repair_timing -hold -hold_margin $cross_margin
+    repair_hold_guarded -hold_margin $cross_margin
     if {$port_count && $port_margin > $cross_margin} {
       set cut [dict values [dict filter $cross script {name pin} {expr {![dict exists $ports $name]}}]]
       if {$cut ne {}} {
         set_false_path -hold -to $cut
       }
-      repair_timing -hold -hold_margin $port_margin
+      repair_hold_guarded -hold_margin $port_margin
       if {$cut ne {}} {
         reset_hold_to $cut
       }
