@@ -76,7 +76,7 @@ set_output_delay {*}$core -max 420 [get_ports {wgt_tx wgt_data[*]}]
 set_output_delay {*}$core -min 0   [get_ports {wgt_tx wgt_data[*]}]
 
 # wgt_credit comes in through the same strip, straight from a top input port.
-# Its hold is taken here, from 35 ps before the mean arrival. In the top's
+# Its hold is taken here, from 45 ps before the mean arrival. In the top's
 # shift mode the scan clock reaches the partitions' registers about 30 ps
 # after the register that the top's ports count from (FF), and flat timing
 # counts from a register some 16 ps earlier again. Whatever hold this view
@@ -84,12 +84,11 @@ set_output_delay {*}$core -min 0   [get_ports {wgt_tx wgt_data[*]}]
 # also carries the credit's setup path into the 64 wgt_data enables (run r25:
 # 7 buffers, 126 ps at SS, setup -10.8 ps). Here the paths that hold binds,
 # into the skid counters and a few wgt_data registers, have 90 to 270 ps of
-# setup slack at SS, and repair pads those branches alone, since the port's
-# nets are kept out of hold repair (hold_guard_ports in csm_part.cfg.tcl).
-# At 35 ps the deliver condition's own input into the wgt_data enables keeps
-# about 9 ps of hold to spare (run r25's routed layout), so it gets none.
+# setup slack at SS, and repair pads those branches alone, since the
+# credit's setup paths are kept out of hold repair (hold_guard_ports in
+# csm_part.cfg.tcl).
 set_input_delay {*}$core -max 420 [get_ports wgt_credit]
-set_input_delay {*}$core -min -35 [get_ports wgt_credit]
+set_input_delay {*}$core -min -45 [get_ports wgt_credit]
 
 # ----------------------------------------------------------------------------
 # Test ports

@@ -676,7 +676,7 @@ clock-to-output and the wire to the south edge.
 
 The delays in the table are the latest arrivals. The earliest arrival is
 the mean clock arrival itself, except on wgt_credit, whose earliest
-arrival is 35 ps before it. wgt_credit comes straight from a top input
+arrival is 45 ps before it. wgt_credit comes straight from a top input
 port, and in the top's shift mode the scan clock reaches the partitions'
 registers later than the register that the top's ports count from. The
 hold that the partition's view asks of that pin would be paid at the top
@@ -684,8 +684,8 @@ with buffers on the one net into it, which also carries the credit's
 setup path into the 64 wgt_data enables (run r25: 7 buffers, 126 ps at
 SS, and the top missed setup there by 10.8 ps). Inside the partition the
 paths that hold binds, into the skid counters, have over 200 ps of setup
-slack, and the flow keeps the credit's own nets out of hold repair, so
-that the delay goes onto those branches alone.
+slack, and the flow keeps the credit's setup paths out of hold repair and
+hold swaps, so that the delay goes onto those branches alone.
 
 12 Timing margins by stage
 ==========================

@@ -106,14 +106,20 @@ set route_slew_margin    20
 # Hold repair
 # ----------------------------------------------------------------------------
 
-# Inputs whose nets up to the first fan-out are kept out of hold repair
-# (flow/hold_guard.tcl). wgt_credit's hold is taken inside the partition
-# (csm_part.func.sdc), and its port buffer's net feeds both the skid
-# counters, where hold binds, and the deliver condition into the 64 wgt_data
-# enables, where the pin's setup binds. Unguarded, repair put its delay in
-# front of the port buffer, and the wgt_data paths lost 37 ps of setup at
-# global route (run r26).
-set hold_guard_ports {wgt_credit}
+# Inputs whose setup paths are kept out of hold repair and hold swaps
+# (flow/hold_guard.tcl), and how far above the input's worst setup slack, in
+# ps, a path still counts. wgt_credit's hold is taken inside the partition
+# (csm_part.func.sdc), and its first cells feed both the skid counters,
+# where hold binds, and the deliver condition into the 64 wgt_data enables,
+# where the pin's setup binds, 50 to 70 ps above the partition's worst
+# path. Unguarded, repair put its delay in front of the port buffer, and the
+# wgt_data paths lost 37 ps of setup at global route (run r26). With the
+# port's nets alone guarded, the ECO stage's hold swaps slowed the port
+# buffer and the deliver AND gate, and the pin's setup in the view grew by
+# 17 ps (run r27). The window of 40 ps covers the paths within the 35 to 45
+# ps that the earliest arrival moves.
+set hold_guard_ports  {wgt_credit}
+set hold_guard_window 40
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -195,12 +195,15 @@ for {set round 0} {$round < 30} {incr round} {
   if {!$swaps} break
   incr swaps_setup $swaps
 }
+# Hold swaps leave the guarded setup paths alone (flow/hold_guard.tcl).
+hold_guard 1
 for {set round 0} {$round < 30} {incr round} {
   if {[sta::worst_slack_scene ff min] * 1e12 >= $hold_margin} break
   set swaps [swap_round min $hold_margin]
   if {!$swaps} break
   incr swaps_hold $swaps
 }
+hold_guard 0
 lassign [misses] setup_swapped hold_swapped slew_swapped cap_swapped
 puts [format "eco: after %d threshold swaps for setup and %d for hold, setup WNS %.1f ps, hold WNS %.1f ps" \
   $swaps_setup $swaps_hold $setup_swapped $hold_swapped]

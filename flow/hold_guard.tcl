@@ -1,21 +1,29 @@
 # ============================================================================
-# hold_guard.tcl : port nets kept out of hold repair
+# hold_guard.tcl : an input's setup paths kept out of hold repair
 # ============================================================================
 #
 # repair_timing -hold pads a path at the first driver along it whose loads
-# miss hold, and it buffers all of that driver's missing loads together. On
-# an input whose net, or the net of its port buffer, feeds both short paths
-# and the port's setup-critical path, the delay then lands in front of both.
-# The level's settings name such inputs in hold_guard_ports. Their nets, from
-# the port through single-load buffers up to the first fan-out, are set
-# dont_touch while hold is repaired, so the delay goes onto the branches that
-# miss hold. Setup repair and repair_design still see them.
+# miss hold, and it buffers all of that driver's missing loads together; it
+# and the ECO stage's threshold swaps judge setup by the level's worst
+# slack. On an input whose short paths share their first cells with its
+# setup paths, hold repair then slows the setup paths, which the level's
+# own slack does not show but the pin's setup in the timing view does. The
+# level's settings name such inputs in hold_guard_ports. Their nets from the
+# port through single-load buffers, and the nets and driving cells of their
+# setup paths within hold_guard_window ps of the input's worst, are set
+# dont_touch while hold is repaired, so that hold delay goes onto the
+# branches that miss hold alone. Setup repair and repair_design still see
+# them.
 
-# The guarded nets of every port in hold_guard_ports
-proc hold_guard_nets {} {
-  set nets {}
-  if {![info exists ::hold_guard_ports]} {
-    return $nets
+# The guarded nets and cells, as {nets insts}
+proc hold_guard_objects {} {
+  set nets  {}
+  set insts {}
+  if {![info exists ::hold_guard_ports] || ![llength $::hold_guard_ports]} {
+    return [list $nets $insts]
+  }
+  if {![info exists ::hold_guard_window]} {
+    error "hold_guard: hold_guard_window is not set"
   }
   set block [ord::get_db_block]
   foreach port $::hold_guard_ports {
@@ -27,6 +35,8 @@ proc hold_guard_nets {} {
     if {$net eq "NULL"} {
       error "hold_guard: port $port has no net"
     }
+
+    # The port's net and those of single-load buffers after it
     for {set depth 0} {$depth < 16} {incr depth} {
       lappend nets $net
       set loads {}
@@ -51,29 +61,70 @@ proc hold_guard_nets {} {
       if {$next eq "NULL"} {
         break
       }
+      lappend insts $inst
       set net $next
     }
+
+    # The nets and drivers of its setup paths near its worst
+    set paths [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1000 \
+                 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+      error "hold_guard: no setup path from $port"
+    }
+    set worst [get_property [lindex $paths 0] slack]
+    foreach path $paths {
+      if {[get_property $path slack] > $worst + $::hold_guard_window} {
+        break
+      }
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {![string match */* [get_full_name $pin]]} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} continue
+        lappend insts $inst
+        lappend nets [$iterm getNet]
+      }
+    }
   }
-  return $nets
+  return [list [lsort -unique $nets] [lsort -unique $insts]]
 }
 
-# Sets (1) or clears (0) dont_touch on the guarded nets.
+# Sets dont_touch on the guarded objects (1), or puts back what they had (0).
 proc hold_guard {on} {
-  set nets [hold_guard_nets]
-  foreach net $nets {
-    $net setDoNotTouch $on
-  }
-  if {$on && [llength $nets]} {
-    puts "hold_guard: [llength $nets] nets kept out of hold repair: [join [lmap net $nets {$net getName}] {, }]"
+  if {$on} {
+    lassign [hold_guard_objects] nets insts
+    set ::hold_guard_saved {}
+    foreach object [concat $nets $insts] {
+      lappend ::hold_guard_saved [list $object [$object isDoNotTouch]]
+      $object setDoNotTouch 1
+    }
+    if {[llength $nets]} {
+      puts "hold_guard: [llength $nets] nets and [llength $insts] cells kept out of hold repair"
+    }
+  } elseif {[info exists ::hold_guard_saved]} {
+    foreach entry $::hold_guard_saved {
+      lassign $entry object was
+      $object setDoNotTouch $was
+    }
+    set ::hold_guard_saved {}
   }
 }
 
-# repair_timing -hold with the guarded nets kept out
+# repair_timing -hold with the guarded objects kept out. An endpoint whose
+# short path runs through guarded objects alone cannot be repaired so; a
+# second pass without the guard then repairs what still misses hold
+# outright, at a margin of 0, and leaves the margin above it alone.
 proc repair_hold_guarded {args} {
   hold_guard 1
   set failed [catch {repair_timing -hold {*}$args} message options]
   hold_guard 0
   if {$failed} {
     return -options $options $message
+  }
+  if {[info exists ::hold_guard_ports] && [llength $::hold_guard_ports]} {
+    set rest [dict merge $args {-hold_margin 0}]
+    repair_timing -hold {*}$rest
   }
 }
