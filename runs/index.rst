@@ -79,6 +79,7 @@ r25    60c0981     csm_top   placement    -17.5      -453.7    n/r     n/r      
 r25    60c0981     csm_top   glob. route  -0.8       -1.8      +16.0   0         n/r    n/r       n/r
 r25    60c0981     csm_top   sign-off     -10.8      -29.9     +7.9    0         0      27,831    3,805 / 78,114
 r26    df8a7f3     csm_part  glob. route  +2.8       0         +12.0   0         n/r    n/r       n/r
+r27    e80a994     csm_part  glob. route  +18.6      0         +12.0   0         n/r    n/r       n/r
 =====  ==========  ========  ===========  =========  ========  ======  ========  =====  ========  ========================
 
 n/r: not reached by the run. +: the RTL of that commit with the back-end
@@ -125,6 +126,7 @@ Run r16's top hold is likewise the worst of both modes (shift mode at SS).
 * r24_make_signoff.rst: make signoff of aa7a2d3, the build of release 1.1 with later reports; SIGNOFF PASS at both levels with r22's figures within 1.5 ps (top setup +12.4 ps, shift-mode hold +5.9 ps, flat setup +10.5 ps), a fourth route of r22's shift-mode database and the spread over four routes, and a probe of multi-mode repair that OpenROAD's timer could not serve.
 * r25_make_signoff.rst: make signoff of the repaired RTL (csi reset against configuration packets and drops, SETS in packet order, readback in the free beats); the top's placement diverged at density 0.60 and converged at 0.66; csm_part SIGNOFF PASS (+30.3 / +7.4 ps), csm_top SIGNOFF FAIL on setup at SS, -10.8 ps on the wgt<g>_credit inputs into the partitions.
 * r26_credit_hold.rst: the top's credit miss traced to the top's shift-mode hold buffers, which the partition's view of the pin asks for; the credit's hold taken inside the partition at -45 ps went in front of the port buffer and cost the pin's setup paths 37 ps at global route (stopped); a guard that keeps the port's nets out of hold repair, tried on r25's tree database.
+* r27_credit_guard.rst: the credit's port nets kept out of hold repair; the partition's view asks 28 ps less hold of the pin at FF but 17 ps more setup at SS, after the ECO stage's hold swaps slowed the port buffer and the deliver gate (stopped at the top's placement).
 * r10_top_shift_taps.rst: the top rebuilt with register arrays mapped word by word, shift-mode hold repair, repeated port taps and threshold swaps in its ECO stage.
 
 runs/signoff.csv holds the main figures of both levels' r25 sign-off. It is written by ``signoff run NAME.toml --record``
