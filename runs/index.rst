@@ -80,6 +80,10 @@ r25    60c0981     csm_top   glob. route  -0.8       -1.8      +16.0   0        
 r25    60c0981     csm_top   sign-off     -10.8      -29.9     +7.9    0         0      27,831    3,805 / 78,114
 r26    df8a7f3     csm_part  glob. route  +2.8       0         +12.0   0         n/r    n/r       n/r
 r27    e80a994     csm_part  glob. route  +18.6      0         +12.0   0         n/r    n/r       n/r
+r28    1c8d50f     csm_part  sign-off     +22.0      0         +3.2    0         0      39,204    5,546 / 14,475
+r28    1c8d50f     csm_top   placement    -18.3      -431.6    n/r     n/r       n/r    23,757    n/r
+r28    1c8d50f     csm_top   glob. route  +39.2      0         +16.0   0         n/r    n/r       n/r
+r28    1c8d50f     csm_top   sign-off     +4.8       0         +8.3    0         0      27,787    3,798 / 78,114
 =====  ==========  ========  ===========  =========  ========  ======  ========  =====  ========  ========================
 
 n/r: not reached by the run. +: the RTL of that commit with the back-end
@@ -127,9 +131,10 @@ Run r16's top hold is likewise the worst of both modes (shift mode at SS).
 * r25_make_signoff.rst: make signoff of the repaired RTL (csi reset against configuration packets and drops, SETS in packet order, readback in the free beats); the top's placement diverged at density 0.60 and converged at 0.66; csm_part SIGNOFF PASS (+30.3 / +7.4 ps), csm_top SIGNOFF FAIL on setup at SS, -10.8 ps on the wgt<g>_credit inputs into the partitions.
 * r26_credit_hold.rst: the top's credit miss traced to the top's shift-mode hold buffers, which the partition's view of the pin asks for; the credit's hold taken inside the partition at -45 ps went in front of the port buffer and cost the pin's setup paths 37 ps at global route (stopped); a guard that keeps the port's nets out of hold repair, tried on r25's tree database.
 * r27_credit_guard.rst: the credit's port nets kept out of hold repair; the partition's view asks 28 ps less hold of the pin at FF but 17 ps more setup at SS, after the ECO stage's hold swaps slowed the port buffer and the deliver gate (stopped at the top's placement).
+* r28_make_signoff.rst: make signoff with the credit's hold taken in the partition and its setup paths kept out of hold repair; csm_part SIGNOFF PASS (+22.0 / +3.2 ps), csm_top SIGNOFF FAIL on two slews at SS (171.9 and 159.4 ps against 150 ps) with every timing item met (setup +4.8 ps, hold +8.3 ps), flat timing met.
 * r10_top_shift_taps.rst: the top rebuilt with register arrays mapped word by word, shift-mode hold repair, repeated port taps and threshold swaps in its ECO stage.
 
-runs/signoff.csv holds the main figures of both levels' r25 sign-off. It is written by ``signoff run NAME.toml --record``
+runs/signoff.csv holds the main figures of both levels' r28 sign-off. It is written by ``signoff run NAME.toml --record``
 and is not edited by hand. The r09 sign-off row gives the worst hold of
 either mode (shift mode at FF); its functional hold is -5.4 ps. Run r10's
 sign-off was made without --record, so its record check failed on the
