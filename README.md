@@ -52,8 +52,8 @@ The figures in this README come from run r28 unless another run is named.
   shift mode at FF), IR drop 0.36%, 45.04 mW at the workload. The view
   asks 54.2 ps of hold (FF) and 150.2 ps of setup (SS) of the credit pin
   (r25: 88.0 and 147.2 ps).
-* csm_top: `SIGNOFF FAIL`, on two electrical items: the slew at SS of two
-  pins, wire23902/A (171.9 ps) and wire23912/A (159.4 ps), against the
+* csm_top: `SIGNOFF FAIL`; 27 checks pass, and the electrical check
+  fails on the slew at SS of two pins, wire23902/A (171.9 ps) and wire23912/A (159.4 ps), against the
   150 ps limit, in both modes. Both are inputs of BUFx16f repeaters that
   the ECO stage's slew repair drives from BUFx2 repeaters over 75 to
   90 um of wire. Every timing item passes: setup +4.8 ps at SS
@@ -66,7 +66,7 @@ The figures in this README come from run r28 unless another run is named.
   BUFx3_ASAP7_75t_SL in place of the two BUFx2 take the pins to 136.3 and
   124.2 ps at SS (the SL flavour of BUFx2 alone, to 158.7 and 146.2 ps);
   that repair, which needs the two cells placed and their nets routed
-  again, has not been run.
+  again, has not been run. The slews stand in signoff/pending.
 * The project's checks: flat timing passes (setup +4.8 ps at SS, hold
   +6.9 ps at FF in both modes, +28.7 and +16.0 ps at SS), and skew across
   both levels is 54.2, 52.4 and 64.5 ps at SS, TT and FF, and the
