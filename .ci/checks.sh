@@ -61,6 +61,7 @@ step early_top       make early LEVEL=csm_top
 step checks_selftest make checks-selftest
 step endpoint_selftest make endpoint-selftest
 step figures_selftest make figures-selftest
+step slew_selftest   make slew-selftest
 step pin_table_selftest python3 flow/pin_table.py --selftest
 
 echo "ci: $passed passed, $failed failed"

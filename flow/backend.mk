@@ -2,7 +2,7 @@
 # backend.mk : clock tree, routing, final views and ECO targets
 # ============================================================================
 
-.PHONY: cts shift-hold route final eco
+.PHONY: cts shift-hold route final eco slew slew-selftest
 
 # A placed database given on the command line is taken as it is, without
 # placement.
@@ -23,11 +23,12 @@ endif
 ROUTE_THREADS ?= 8
 ROUTE_LOCK    := flock build/.detailed_route.lock
 
-# make final ECO=1 builds the final views from the ECO database. ECO_SPEF
+# make final ECO=1 builds the final views from the ECO stages' database
+# (the ECO stage, then the slew stage on what it leaves). ECO_SPEF
 # names a folder of sign-off's parasitics (SS.spef and FF.spef) for it.
 ECO      ?= 0
 ECO_SPEF ?=
-ROUTED   := $(if $(filter 1,$(ECO)),$(OUT)/5_3_eco.odb,$(OUT)/5_2_route.odb)
+ROUTED   := $(if $(filter 1,$(ECO)),$(OUT)/5_4_slew.odb,$(OUT)/5_2_route.odb)
 
 # Router markers that the route stage may leave to the ECO stage, which
 # routes their nets again and fails on any left; none without it.
@@ -55,11 +56,22 @@ route: shift-hold
 
 eco: route
 	@$(STAGE) 5_3_eco "$(OUT)/5_3_eco.odb $(OUT)/5_3_eco.rpt" \
-	  flow/eco.tcl flow/checks.tcl flow/hold_guard.tcl flow/path_parts.tcl $(SETTINGS) $(OUT)/5_2_route.odb $(SDC) $(SETUP) $(BLOCK_LIBS) \
+	  flow/eco.tcl flow/eco_route.tcl flow/checks.tcl flow/hold_guard.tcl flow/path_parts.tcl $(SETTINGS) $(OUT)/5_2_route.odb $(SDC) $(SETUP) $(BLOCK_LIBS) \
 	  $(if $(ECO_SPEF),$(ECO_SPEF)/SS.spef $(ECO_SPEF)/FF.spef) \
 	  -- $(ROUTE_LOCK) env ECO_SPEF=$(ECO_SPEF) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl
 
-final: $(if $(filter 1,$(ECO)),eco,route)
+# Slew and capacitance misses that the ECO stage leaves, on its extracted
+# database: their drivers are resized and their nets routed again.
+slew: eco
+	@$(STAGE) 5_4_slew "$(OUT)/5_4_slew.odb $(OUT)/5_4_slew.rpt" \
+	  flow/eco_slew.tcl flow/eco_route.tcl flow/checks.tcl $(SETTINGS) $(OUT)/5_3_eco.odb $(SDC) $(SETUP) $(BLOCK_LIBS) \
+	  -- $(ROUTE_LOCK) env ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_slew.tcl
+
+# The slew stage's reader of the timer's report fails on its bad cases.
+slew-selftest:
+	@tclsh flow/limit_misses_selftest.tcl
+
+final: $(if $(filter 1,$(ECO)),slew,route)
 	@$(if $(filter 1,$(ECO)),true,flow/route_clean.sh $(OUT)/5_2_route.rpt)
 	@$(STAGE) 6_final "$(OUT)/6_final.odb $(OUT)/6_final.v $(OUT)/6_final.def $(OUT)/6_final.gds $(OUT)/6_final.rpt $(OUT)/6_final.png" \
 	  flow/final.tcl flow/checks.tcl $(SETTINGS) $(ROUTED) $(SDC) $(SETUP) $(BLOCK_LIBS) $(BLOCK) $(BLOCK_GDS) \

@@ -10,10 +10,10 @@ source flow/$level.cfg.tcl
 source flow/checks.tcl
 source flow/hold_guard.tcl
 source flow/path_parts.tcl
+source flow/eco_route.tcl
 set_thread_count $::env(THREADS)
 
-set start    [clock seconds]
-set platform [file join $::env(FLOW_HOME) platforms asap7]
+set start [clock seconds]
 
 # ============================================================================
 # Libraries and design
@@ -54,10 +54,8 @@ set_routing_layers \
 
 set block [ord::get_db_block]
 
-# Margins of the repair, in ps. At the top, sign-off read hold 5.8 ps worse
-# than the flow's final views (r08: -4.4 against +1.4 ps at an input port).
-set setup_margin 5
-set hold_margin  [expr {$level eq "csm_part" ? 6 : 8}]
+# The margins of the repair, setup_margin and hold_margin, are set in
+# flow/eco_route.tcl.
 
 # ============================================================================
 # Parasitics
@@ -75,26 +73,12 @@ if {$spef_dir ne ""} {
   set source "sign-off SPEF from $spef_dir"
 } else {
   set spef_dir $work_dir
-  set script [open $spef_dir/extract.tcl w]
-  puts $script [list read_db $out_dir/5_2_route.odb]
-  puts $script "define_process_corner -ext_model_index 0 X"
-  puts $script [list extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]]
-  puts $script [list write_spef $spef_dir/SS.spef]
-  close $script
-  exec openroad -no_init -exit $spef_dir/extract.tcl > $spef_dir/extract.log 2>@1
+  eco_extract $out_dir/5_2_route.odb $spef_dir/SS.spef
   file copy -force $spef_dir/SS.spef $spef_dir/FF.spef
   set source "OpenRCX on the routed database"
 }
 foreach corner {SS FF} {
   read_spef -corner [string tolower $corner] $spef_dir/$corner.spef
-}
-
-proc misses {} {
-  list \
-    [expr {[sta::worst_slack_scene ss max] * 1e12}] \
-    [expr {[sta::worst_slack_scene ff min] * 1e12}] \
-    [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count]
 }
 
 lassign [misses] setup_before hold_before slew_before cap_before
@@ -261,20 +245,7 @@ puts "eco: [llength $marker_nets] nets with router markers"
 if {$fix_timing || $marker_nets ne {}} {
   set rerouted 1
 
-  # Cells and connections before the edits
-  set was [dict create]
-  foreach inst [$block getInsts] {
-    dict set was [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-  }
-  set pins [dict create]
-  foreach net [$block getNets] {
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-
+  eco_snapshot
   remove_fillers
   global_route -start_incremental
 
@@ -317,71 +288,16 @@ if {$fix_timing || $marker_nets ne {}} {
       }
       if {$x != [lindex [$inst getLocation] 0]} {
         $inst setLocation $x $y
-        puts "eco: [$inst getName] moved [expr {($x - [lindex [dict get $was [$inst getName]] 1 0]) / double($dbu)}] um off a block"
+        puts "eco: [$inst getName] moved [expr {($x - [lindex [dict get $::eco_was [$inst getName]] 1 0]) / double($dbu)}] um off a block"
       }
     }
   }
 
-  # Only new, resized and moved cells move in legalization.
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $was $name] && [lindex [dict get $was $name] 0] eq [[$inst getMaster] getName]
-        && [lindex [dict get $was $name] 1] eq [$inst getLocation]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $was $name]} {
-      $inst setPlacementStatus [lindex [dict get $was $name] 2]
-    }
-  }
-
-  # Cells that are new, moved or resized
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $was $name]} {
-      lappend changed $inst
-      continue
-    }
-    lassign [dict get $was $name] master location
-    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
-      lappend changed $inst
-    }
-  }
-
-  # Nets with new pins or with pins on a changed cell lose their wires and
-  # are routed again. (Routing the nets of every cell within a row of a
-  # changed one as well took 7,143 nets on the top, r09, and had not
-  # converged after an hour.)
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    if {![dict exists $pins [$net getName]] || [dict get $pins [$net getName]] ne [lsort $names]} {
-      lappend touched $net
-    }
-  }
-  set changed_names [lmap inst $changed {$inst getName}]
-  lappend touched {*}$marker_nets
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend touched $net
-      }
-    }
-  }
-  set touched [lsort -unique $touched]
-  foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  # Only new, resized and moved cells move in legalization; their nets and
+  # the marker nets are routed again.
+  eco_legalize
+  set changed [eco_changed_cells]
+  set touched [eco_free_nets $changed $marker_nets]
   puts "eco: [llength $changed] cells changed, [llength $touched] nets to route again"
   global_route -end_incremental
 
@@ -394,73 +310,12 @@ if {$fix_timing || $marker_nets ne {}} {
 # Detailed route
 # ============================================================================
 
-# The router runs in a session of its own on the edited database. It can
-# stop with DRT-1231 on a pin that has lost every access point to the old
-# wires around it, on a net that was not touched. The nets of that pin's
-# cell then lose their wires too, and the route runs again.
+# The router runs in a session of its own on the edited database
+# (flow/eco_route.tcl).
 set route_attempts 0
-set route_limit    4
 set drc_count      0
 if {$rerouted} {
-  while 1 {
-    incr route_attempts
-    write_db $out_dir/5_3_eco_edit.odb
-    set script [open $work_dir/route.tcl w]
-    puts $script [list read_db $out_dir/5_3_eco_edit.odb]
-    puts $script [list set_thread_count $::env(ROUTE_THREADS)]
-    puts $script [list set_routing_layers \
-      -signal [join $::route_layers($level) -] \
-      -clock  [join $::clock_layers($level) -]]
-    puts $script [list detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -verbose 1]
-    puts $script {puts "eco route: [drt::detailed_route_num_drvs] violations"}
-    puts $script [list write_db $out_dir/5_3_eco.odb]
-    close $script
-    set log $work_dir/route_$route_attempts.log
-    file delete -force $out_dir/5_3_eco.odb
-    set failed [catch {exec openroad -no_init -exit $work_dir/route.tcl > $log 2>@1}]
-    set channel [open $log]
-    set text [read $channel]
-    close $channel
-    if {!$failed && [file exists $out_dir/5_3_eco.odb]} {
-      if {![regexp {eco route: (\d+) violations} $text -> drc_count]} {
-        check_fail eco [list "no violation count in $log"]
-      }
-      break
-    }
-    set stuck [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {$stuck eq {} || $route_attempts >= $route_limit} {
-      check_fail eco [list "detailed route failed in attempt $route_attempts, see $log"]
-    }
-    set freed 0
-    foreach {match pin} $stuck {
-      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $name]]
-      }
-      if {$inst eq "NULL"} {
-        check_fail eco [list "DRT-1231 names $pin, which matches no cell"]
-      }
-      # The cell's clock net keeps its wires unless the stuck pin is on
-      # it. Routed again, a leaf moves its registers' arrivals: in r12's
-      # partition, hold repaired to 6 ps before the route read -8.4 ps
-      # after it, from a register on the freed leaf straight into a scan
-      # input, a path with no cell to repair.
-      set stuck_pin [string range $pin [expr {[string last / $pin] + 1}] end]
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getName] ne $stuck_pin} continue
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr freed
-        }
-        lappend touched $net
-      }
-    }
-    set touched [lsort -unique $touched]
-    puts "eco: route attempt $route_attempts stopped on [expr {[llength $stuck] / 2}] pins without access, $freed more nets freed"
-  }
+  lassign [eco_route eco 5_3_eco $work_dir touched] drc_count route_attempts
 } else {
   write_db $out_dir/5_3_eco.odb
 }
@@ -473,13 +328,7 @@ if {$rerouted} {
 # on those parasitics. Swaps alone leave the wires, and the parasitics read
 # before stand.
 if {$rerouted} {
-  set script [open $work_dir/after.tcl w]
-  puts $script [list read_db $out_dir/5_3_eco.odb]
-  puts $script "define_process_corner -ext_model_index 0 X"
-  puts $script [list extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]]
-  puts $script [list write_spef $work_dir/after.spef]
-  close $script
-  exec openroad -no_init -exit $work_dir/after.tcl > $work_dir/after.log 2>@1
+  eco_extract $out_dir/5_3_eco.odb $work_dir/after.spef
   foreach corner {SS FF} {
     read_spef -corner [string tolower $corner] $work_dir/after.spef
   }

@@ -19,7 +19,7 @@ VIEW_BLOCK     := $(if $(filter csm_top,$(LEVEL)),$(VIEWS)/csm_part)
 VIEW_BLOCK_LIB := $(if $(VIEW_BLOCK),$(VIEW_BLOCK)/csm_partition_%.lib)
 
 VIEW_SETUP  := $(TECH)/setup.tcl $(TECH)/rc.tcl
-VIEW_INPUTS := $(FINAL).odb $(FINAL).gds $(foreach corner,SS TT FF,$(FINAL).$(corner).spef) $(OUT)/5_3_eco.odb
+VIEW_INPUTS := $(FINAL).odb $(FINAL).gds $(foreach corner,SS TT FF,$(FINAL).$(corner).spef) $(OUT)/5_4_slew.odb
 
 # ============================================================================
 # Views
@@ -37,8 +37,8 @@ views-level:
 	@missing=""; \
 	for file in $(VIEW_INPUTS); do [ -f $$file ] || missing="$$missing $$file"; done; \
 	test -z "$$missing" || { echo "views $(LEVEL): missing input$$missing" >&2; exit 1; }
-	@test $(FINAL).odb -nt $(OUT)/5_3_eco.odb || { \
-	  echo "views $(LEVEL): $(FINAL).odb is older than $(OUT)/5_3_eco.odb, run make final ECO=1 LEVEL=$(LEVEL)" >&2; exit 1; }
+	@test $(FINAL).odb -nt $(OUT)/5_4_slew.odb || { \
+	  echo "views $(LEVEL): $(FINAL).odb is older than $(OUT)/5_4_slew.odb, run make final ECO=1 LEVEL=$(LEVEL)" >&2; exit 1; }
 
 	@$(STAGE) views_gds $(VIEW).gds \
 	  $(FINAL).gds \

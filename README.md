@@ -356,7 +356,10 @@ Known weaknesses of the verification:
   minutes. It does not repair setup with new cells: a trial that repaired
   the top's slews on many cells left more slews (28 against 18) and worse
   hold (-4.2 ps) (record r12), and r09's setup repair stopped on DRT-1231
-  after three routes.
+  after three routes. The ECO stage's slew repair sizes its repeaters
+  with only pin loads on their new nets, so the slew stage after it mends
+  what the new wires leave on extracted parasitics (run r28 left two
+  BUFx2 repeaters 21.9 and 9.4 ps over the limit at SS).
 * A router marker left by the route stage is handed to the ECO stage; r12
   to r22 routed with none, so that handover has been exercised only by the
   flow self-test's report cases and by r11's ECO stage, which cleared one.
@@ -402,7 +405,7 @@ repository; `make tech` builds the technology set-up in `build/tech`.
 | `make ci`                       | the landing checks (the project's test command)                 |
 | `make place LEVEL=csm_part`     | synthesis, floorplan, power grid and placement of one level     |
 | `make place-all`                | both levels: partition, its abstract views, then the top        |
-| `make cts`, `route`, `final`, `eco` | clock tree, routing, final views and ECO of one level (the back end is still being brought up) |
+| `make cts`, `route`, `eco`, `slew`, `final` | clock tree, routing, the ECO stage, the slew stage after it and the final views of one level |
 | `make signoff`                  | both levels to GDS, sign-off of each, the project's checks and the hand-off views (2 h 15 min at THREADS=12 in run r22; outside CI) |
 | `make views`                    | the hand-off views of both levels from their final databases, each opened by the tool that reads it |
 | `make flat-timing`, `endpoint-check`, `rc-correlation`, `slvt-share`, `utilization` | the project's own checks on final layouts |
@@ -427,9 +430,14 @@ database and is redone only when the content of its inputs changes.
 
 Each level's routed database is build/NAME/5_2_route.odb (`make route`),
 and its ECO-repaired database build/NAME/5_3_eco.odb (`make eco`). The
-final database build/NAME/6_final.odb (`make final ECO=1`, as `make signoff`
-runs it) is the ECO database with fill, and sign-off and the hand-off views
-read it. `make views` writes the views into build/views/NAME/: the filled
+slew stage (`make slew`, flow/eco_slew.tcl) extracts that database, resizes
+the driver of each net that still misses the slew or capacitance limit to
+the smallest cell of its function that brings the net 10% under the limit
+with both sides' slack kept, and routes those nets again into
+build/NAME/5_4_slew.odb; without a miss it passes the ECO database on
+unchanged. The final database build/NAME/6_final.odb (`make final ECO=1`,
+as `make signoff` runs it) is that database with fill, and sign-off and the
+hand-off views read it. `make views` writes the views into build/views/NAME/: the filled
 GDS, the LEF abstract, Liberty at SS, TT and FF (one corner a session), the
 netlist with and without physical cells, SPEF at each corner and the SDC of
 each mode. The MEKBUDA-CSM integration notes (doc/) describe them.
