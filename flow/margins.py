@@ -189,7 +189,7 @@ def script_margins(path, errors):
         levels = sorted(context) if context else LEVELS
         if value := re.fullmatch(r"-?\d+", text):
             values = dict.fromkeys(levels, int(value[0]))
-        elif value := re.fullmatch(r'\[expr \{\$level eq "(\w+)" \? (-?\d+) : (-?\d+)\}\]', text):
+        elif value := re.fullmatch(r'\[expr \{\$(?:level|::env\(LEVEL\)) eq "(\w+)" \? (-?\d+) : (-?\d+)\}\]', text):
             if value[1] not in LEVELS:
                 errors.add(path, f"line {number}: no level {value[1]} in '{line.strip()}'")
                 continue
@@ -458,6 +458,12 @@ CLASS_NAMES = ("base_margin", "cross_margin", "port_margin")
 CLASSES = ("base", "cross", "port")
 
 
+# Stages whose scripts repair against the plan's margins, so that a margin
+# that the plan gives them must stand in a set line of the script.
+MARGIN_STAGES = ("clock tree", "shift-mode hold, after the clock tree", "global route",
+                 "detailed route (ECO stage)")
+
+
 def compare(level, plan, plan_path, flow_dir, errors, comparison):
     """Holds the plan's margins of this level to the stage scripts' set lines."""
     scripts = {
@@ -466,7 +472,7 @@ def compare(level, plan, plan_path, flow_dir, errors, comparison):
         "clock tree": "cts.tcl",
         "shift-mode hold, after the clock tree": "shift_hold.tcl",
         "global route": "route.tcl",
-        "detailed route (ECO stage)": "eco.tcl",
+        "detailed route (ECO stage)": "eco_route.tcl",
     }
     for plan_row, name in scripts.items():
         pair = plan.get(plan_row)
@@ -485,6 +491,9 @@ def compare(level, plan, plan_path, flow_dir, errors, comparison):
                     continue
                 names = CLASS_NAMES
             if not any(kind in found for kind in names):
+                if plan_row in MARGIN_STAGES and written is not None:
+                    errors.add(path, f"no {side} margin line, which the plan's row '{plan_row}' needs")
+                    continue
                 comparison.append((plan_row, side, margin_text(written), f"no margin line in {name}", NONE))
                 continue
             values = tuple(found[kind][0].get(level) for kind in names)

@@ -34,8 +34,8 @@ linked() {
   echo "$folder"
 }
 
-# check NAME pass|fail MESSAGE STAGES SIGNOFF PLAN: a bad case must fail with
-# its message and remove the report that a good run left.
+# check NAME pass|fail MESSAGE STAGES SIGNOFF PLAN [FLOW]: a bad case must
+# fail with its message and remove the report that a good run left.
 check() {
   name=$1
   want=$2
@@ -44,7 +44,7 @@ check() {
   if [ "$want" = fail ] && [ -f "$scratch/good.rpt" ]; then
     cp "$scratch/good.rpt" "$out/$level.margins.rpt"
   fi
-  if python3 flow/margins.py "$level" --stages "$4" --signoff "$5" --plan "$6" --out "$out" > "$log" 2>&1; then
+  if python3 flow/margins.py "$level" --stages "$4" --signoff "$5" --plan "$6" --flow "${7:-flow}" --out "$out" > "$log" 2>&1; then
     outcome=pass
   else
     outcome=fail
@@ -107,6 +107,13 @@ fi
 # The plan's clock-tree setup margin is 25 ps, the script's 27 ps.
 check plan_mismatch fail "sets the setup margin of $level to 27 ps, but tests/cases/margins_plan_mismatch.rst gives 25" \
   "$stages" "$signoff" tests/cases/margins_plan_mismatch.rst
+
+# The ECO stages' shared script lost its setup margin line.
+mkdir -p "$scratch/no_script_margin"
+cp flow/*.tcl "$scratch/no_script_margin/"
+grep -v -E '^set setup_margin ' flow/eco_route.tcl > "$scratch/no_script_margin/eco_route.tcl"
+check no_script_margin fail "no setup margin line, which the plan's row 'detailed route (ECO stage)' needs" \
+  "$stages" "$signoff" doc/plan.rst "$scratch/no_script_margin"
 
 # The ECO stage's report is missing.
 folder=$(linked missing_report 5_3_eco.rpt)
