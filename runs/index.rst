@@ -132,9 +132,10 @@ Run r16's top hold is likewise the worst of both modes (shift mode at SS).
 * r26_credit_hold.rst: the top's credit miss traced to the top's shift-mode hold buffers, which the partition's view of the pin asks for; the credit's hold taken inside the partition at -45 ps went in front of the port buffer and cost the pin's setup paths 37 ps at global route (stopped); a guard that keeps the port's nets out of hold repair, tried on r25's tree database.
 * r27_credit_guard.rst: the credit's port nets kept out of hold repair; the partition's view asks 28 ps less hold of the pin at FF but 17 ps more setup at SS, after the ECO stage's hold swaps slowed the port buffer and the deliver gate (stopped at the top's placement).
 * r28_make_signoff.rst: make signoff with the credit's hold taken in the partition and its setup paths kept out of hold repair; csm_part SIGNOFF PASS (+22.0 / +3.2 ps), csm_top SIGNOFF FAIL on two slews at SS (171.9 and 159.4 ps against 150 ps) with every timing item met (setup +4.8 ps, hold +8.3 ps), flat timing met.
+* r29_make_signoff.rst: make signoff with the slew stage after the ECO stage, in r28's build (the ECO stages' databases byte for byte as r28's); the top's two slews mended by BUFx4 and BUFx3 drivers; SIGNOFF PASS at both levels (partition +22.0 / +3.2 ps, top +5.2 / +8.3 ps), flat timing met; open: RC correlation, partition utilization, stage margins.
 * r10_top_shift_taps.rst: the top rebuilt with register arrays mapped word by word, shift-mode hold repair, repeated port taps and threshold swaps in its ECO stage.
 
-runs/signoff.csv holds the main figures of both levels' r28 sign-off. It is written by ``signoff run NAME.toml --record``
+runs/signoff.csv holds the main figures of both levels' r29 sign-off. It is written by ``signoff run NAME.toml --record``
 and is not edited by hand. The r09 sign-off row gives the worst hold of
 either mode (shift mode at FF); its functional hold is -5.4 ps. Run r10's
 sign-off was made without --record, so its record check failed on the

@@ -15,16 +15,16 @@ csm_part,timed_endpoints,23082
 csm_part,wire_length_um,209874
 csm_top,bench_first_weight_cycles,20
 csm_top,bench_weights_per_kcycle,8000
-csm_top,cell_area_um2,3798.29
+csm_top,cell_area_um2,3798.34
 csm_top,core_area_um2,78114.5
 csm_top,die_area_um2,78980.6
 csm_top,excepted_endpoints,124
 csm_top,exceptions,13
-csm_top,hold_slack_ns,0.008292
+csm_top,hold_slack_ns,0.008271
 csm_top,max_delays_ns,0.90422
 csm_top,period_ns,0.90422
 csm_top,power_mw,203.07
-csm_top,setup_slack_ns,0.004787
+csm_top,setup_slack_ns,0.005189
 csm_top,synth_cells,17693
 csm_top,timed_endpoints,16268
-csm_top,wire_length_um,261352
+csm_top,wire_length_um,261349

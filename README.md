@@ -9,9 +9,9 @@ subbands. The block is built on the ASAP7 kit in two levels: a partition
 (csm_part, module csm_partition) hardened once and placed four times, and the
 top (csm_top), closed at core_clk 1,105.92 MHz.
 
-![csm_top routed, run r28](runs/r28_csm_top_final.png)
+![csm_top routed, run r29](runs/r29_csm_top_final.png)
 
-## Run r28: the repaired RTL
+## Run r29: the repaired RTL, signed off at both levels
 
 The RTL of commit 06bfdc2 repairs four faults of release 1.1's, each caught
 by a test of the top's bench written from the MEKBUDA-CSM interface
@@ -39,47 +39,56 @@ hold itself, from an earliest arrival 45 ps before its mean clock arrival
 (MEKBUDA-CSM plan, section 11), and keeps the credit's setup paths out of
 hold repair and of the ECO stage's hold swaps (flow/hold_guard.tcl), so
 that the delay lands on the skid branches alone. Two runs that decided
-this were stopped after the partition (records r26 and r27).
+this were stopped after the partition (records r26 and r27). Run r28
+built it and met every timing item at both levels, but the top failed
+sign-off on two slews at SS (171.9 and 159.4 ps against 150 ps) behind two
+BUFx2 repeaters that the ECO stage's slew repair had sized with only pin
+loads on their new nets. The slew stage (flow/eco_slew.tcl, below) now
+resizes such drivers on extracted parasitics after the ECO stage.
 
-Run r28 built this at commit 1c8d50f: `RECORD=1 make signoff THREADS=12`
-in a clone with an empty build folder, from 12:11 to 15:24 on the machine's
-clock, with no stage run by hand (record `runs/r28_make_signoff.rst`).
-The figures in this README come from run r28 unless another run is named.
+Run r29 is `RECORD=1 make signoff THREADS=12` of commit 0a14336 in run
+r28's clone and build folder (record `runs/r29_make_signoff.rst`): a first
+pass at commit f1df12e ran again every stage whose inputs' content had
+changed (the ECO stages, whose databases came out byte for byte as r28's,
+the new slew stage and the final stages) and kept the rest, which r28 had
+built from an empty build folder at commit 1c8d50f with no stage run by
+hand; a second pass at 0a14336, which changes signoff/pending alone, found
+every layout stage up to date and ran both sign-offs and every project
+check again. The figures in this README come from run r29's second pass
+unless another run is named. The commits after 0a14336 change the margin
+report (flow/margins.py and its self-test), the documents and the run
+records; none is an input of a layout stage.
 
-* csm_part: `SIGNOFF PASS`, 28 checks pass. Setup +22.0 ps at SS, hold
-  +3.2 ps at FF from wgt_credit into u_egress.wgt_data[61] against the
-  credit's earliest arrival of -45 ps (register to register +6.8 ps, in
-  shift mode at FF), IR drop 0.36%, 45.04 mW at the workload. The view
-  asks 54.2 ps of hold (FF) and 150.2 ps of setup (SS) of the credit pin
-  (r25: 88.0 and 147.2 ps).
-* csm_top: `SIGNOFF FAIL`; 27 checks pass, and the electrical check
-  fails on the slew at SS of two pins, wire23902/A (171.9 ps) and wire23912/A (159.4 ps), against the
-  150 ps limit, in both modes. Both are inputs of BUFx16f repeaters that
-  the ECO stage's slew repair drives from BUFx2 repeaters over 75 to
-  90 um of wire. Every timing item passes: setup +4.8 ps at SS
-  (u_config.rb_data[19] into u_spine_stage.out_rb_data[19]; the credit
-  inputs +28.1 ps on the ECO stage's estimate), hold +8.3 ps at FF,
-  shift-mode hold +8.3 ps at FF and +22.1 ps at SS, port skew 42.1 ps at
-  FF (limit 45.2 ps), IR drop 2.14%, 203.07 mW at the workload. The slack
-  check also fails on its pending row for the credit miss, which no
-  longer misses; the row is removed. On the final database, drivers of
-  BUFx3_ASAP7_75t_SL in place of the two BUFx2 take the pins to 136.3 and
-  124.2 ps at SS (the SL flavour of BUFx2 alone, to 158.7 and 146.2 ps);
-  that repair, which needs the two cells placed and their nets routed
-  again, has not been run. The slews stand in signoff/pending.
-* The project's checks: flat timing passes (setup +4.8 ps at SS, hold
-  +6.9 ps at FF in both modes, +28.7 and +16.0 ps at SS), and skew across
-  both levels is 54.2, 52.4 and 64.5 ps at SS, TT and FF, and the
-  partition pins lie within 14.1 ps. Of the 26 steps of
-  `flow/signoff.sh`, 22 pass and 4 fail: the top's sign-off, RC
-  correlation at each level (C within 10% for 62.1% and 66.4% of nets,
-  against 90%) and the partition's utilization at placement (48.75%
-  against the plan's 44 to 48%; its placement is r25's database).
+* csm_part: `SIGNOFF PASS`, 28 checks pass (its layout is r28's). Setup
+  +22.0 ps at SS, hold +3.2 ps at FF from wgt_credit into
+  u_egress.wgt_data[61] against the credit's earliest arrival of -45 ps
+  (register to register +6.8 ps, in shift mode at FF; run r28), IR drop
+  0.36%, 45.04 mW at the workload.
+* csm_top: `SIGNOFF PASS`, 29 checks pass. The slew stage resized the two
+  repeaters to BUFx4 and BUFx3 and routed their 4 nets again: no slew
+  miss is left. Setup +5.2 ps at SS (u_config.rb_data[19] into
+  u_spine_stage.out_rb_data[19]), hold +8.3 ps at FF, shift-mode hold
+  +8.3 ps at FF and +21.9 ps at SS, port skew 42.8 ps at FF (limit
+  45.2 ps), IR drop 2.14%, 203.07 mW at the workload; mutants 29 of 30
+  and 18 of 20 caught, coverage as in r28.
+* The project's checks: flat timing passes (setup +5.2 ps at SS, hold
+  +6.9 ps at FF in both modes, +28.7 and +16.1 ps at SS), and skew across
+  both levels is 53.6, 51.8 and 63.8 ps at SS, TT and FF. Of the 26
+  steps of `flow/signoff.sh`, 23 pass and 3 fail: RC correlation at each
+  level (C within 10% for 62.1% and 66.4% of nets, against 90%) and the
+  partition's utilization at placement (48.75% against the plan's 44 to
+  48%; its placement is r25's database).
 
-This layout is therefore **not signed off**: the top fails sign-off on two
-slews. Release 1.1 (run r22, below) is the last layout that gave `SIGNOFF
-PASS` at both levels, on the RTL before the repairs. RC correlation, one
-of the project's own checks, still fails at both levels (signoff/pending).
+Both levels give `SIGNOFF PASS` on this layout, the first since release
+1.1 (run r22, below) and the first on the repaired RTL. The project's own
+checks still fail RC correlation at both levels and the partition's
+utilization band, and the plan's stage margins are missed at some stages;
+each stands in signoff/pending with its cause. Against r24's figures, the
+top's setup (+5.2 ps against +12.4 ps), the partition's setup (+22.0
+against +23.6 ps), flat functional hold at FF (+6.9 against +7.0 ps) and
+port skew (42.8 against 20.3 ps, under its 45.2 ps limit but over the
+plan's 40.2 ps aim) are lower or higher than they were before the RTL
+repairs.
 
 ## Release 1.1 and run r22
 
@@ -156,23 +165,25 @@ top's ECO stage repairs the hold that its threshold swaps leave with delay
 cells and routes their nets again (record r21). The clock figures against
 release 1.0 (run r16) are given below.
 
-| Figure                                   | r16                  | r22                  | r24                  | r25                  | r28                  | Target     | Met |
-|------------------------------------------|----------------------|----------------------|----------------------|----------------------|----------------------|------------|-----|
-| Partition pins' spread, SS / TT / FF     | 51.0 / n/r / 58.4 ps | 9.6 / 9.1 / 8.8 ps   | 9.6 / 9.1 / 8.8 ps   | 13.0 / 7.2 / 1.2 ps  | 14.1 / 13.3 / 13.0 ps | 15 ps     | yes |
-| core_clk skew across levels, SS / TT / FF | 76.9 / 82.5 / 90.4 ps | 52.9 / 48.8 / 56.9 ps | 52.5 / 48.5 / 56.9 ps | 50.4 / 50.2 / 60.7 ps | 54.2 / 52.4 / 64.5 ps | 80 ps  | yes |
-| Port skew at FF (limit 45.2 ps)          | 41.5 ps              | 20.7 ps              | 20.3 ps              | 24.9 ps              | 42.1 ps              | 40.2 ps    | no  |
-| Flat shift-mode hold (FF)                | +2.1 ps              | +7.0 ps              | +7.0 ps              | +7.4 ps              | +6.9 ps              | +5 ps      | yes |
-| Flat shift-mode hold (SS)                | n/r                  | +3.4 ps              | +3.4 ps              | +29.6 ps             | +16.0 ps             | +5 ps      | yes |
-| Top shift-mode hold, worst corner        | +2.6 ps (SS)         | +6.1 ps (SS)         | +5.9 ps (SS)         | +7.9 ps (FF)         | +8.3 ps (FF)         | +5 ps      | yes |
-| Top setup (SS)                           | +5.1 ps              | +12.9 ps             | +12.4 ps             | -10.8 ps             | +4.8 ps              | +5.1 ps    | no  |
-| Top functional hold (FF)                 | +7.3 ps              | +9.2 ps              | +9.2 ps              | +7.9 ps              | +8.3 ps              | +7.3 ps    | yes |
-| Flat functional setup (SS)               | +4.2 ps              | +9.0 ps              | +10.5 ps             | -32.9 ps             | +4.8 ps              | +4.2 ps    | yes |
-| Flat functional hold (FF)                | +7.0 ps              | +7.0 ps              | +7.0 ps              | +7.4 ps              | +6.9 ps              | +7.0 ps    | no  |
-| Partition setup / hold                   | +23.6 / +7.0 ps      | +23.6 / +7.0 ps      | +23.6 / +7.0 ps      | +30.3 / +7.4 ps      | +22.0 / +3.2 ps      | held       | no  |
+| Figure                                    | r16                   | r22                   | r24                   | r28                   | r29                   | Target  | Met |
+|-------------------------------------------|-----------------------|-----------------------|-----------------------|-----------------------|-----------------------|---------|-----|
+| Partition pins' spread, SS / TT / FF      | 51.0 / n/r / 58.4 ps  | 9.6 / 9.1 / 8.8 ps    | 9.6 / 9.1 / 8.8 ps    | 10.3 / 10.0 / 9.8 ps  | 10.3 / 9.9 / 9.8 ps   | 15 ps   | yes |
+| core_clk skew across levels, SS / TT / FF | 76.9 / 82.5 / 90.4 ps | 52.9 / 48.8 / 56.9 ps | 52.5 / 48.5 / 56.9 ps | 54.2 / 52.4 / 64.5 ps | 53.6 / 51.8 / 63.8 ps | 80 ps   | yes |
+| Port skew at FF (limit 45.2 ps)           | 41.5 ps               | 20.7 ps               | 20.3 ps               | 42.1 ps               | 42.8 ps               | 40.2 ps | no  |
+| Flat shift-mode hold (FF)                 | +2.1 ps               | +7.0 ps               | +7.0 ps               | +6.9 ps               | +6.9 ps               | +5 ps   | yes |
+| Flat shift-mode hold (SS)                 | n/r                   | +3.4 ps               | +3.4 ps               | +16.0 ps              | +16.1 ps              | +5 ps   | yes |
+| Top shift-mode hold, worst corner         | +2.6 ps (SS)          | +6.1 ps (SS)          | +5.9 ps (SS)          | +8.3 ps (FF)          | +8.3 ps (FF)          | +5 ps   | yes |
+| Top setup (SS)                            | +5.1 ps               | +12.9 ps              | +12.4 ps              | +4.8 ps               | +5.2 ps               | +5.1 ps | yes |
+| Top functional hold (FF)                  | +7.3 ps               | +9.2 ps               | +9.2 ps               | +8.3 ps               | +8.3 ps               | +7.3 ps | yes |
+| Flat functional setup (SS)                | +4.2 ps               | +9.0 ps               | +10.5 ps              | +4.8 ps               | +5.2 ps               | +4.2 ps | yes |
+| Flat functional hold (FF)                 | +7.0 ps               | +7.0 ps               | +7.0 ps               | +6.9 ps               | +6.9 ps               | +7.0 ps | no  |
+| Partition setup / hold                    | +23.6 / +7.0 ps       | +23.6 / +7.0 ps       | +23.6 / +7.0 ps       | +22.0 / +3.2 ps       | +22.0 / +3.2 ps       | held    | no  |
 
-The Met column judges run r28. The partition's hold of +3.2 ps is judged
+The Met column judges run r29. The partition's hold of +3.2 ps is judged
 against wgt_credit's earliest arrival of -45 ps; between registers it is
-+6.8 ps.
++6.8 ps. The partition pins' spread is the final column of
+build/reports/csm_top.clock_kinds.rpt; earlier versions of this table gave
+r28's global-route column (14.1 / 13.3 / 13.0 ps) in its place.
 
 Flat shift-mode hold at SS was first measured after r23, by the flat
 timing of commit f338e8a on r22's layout: the input csi_data[44] into
@@ -249,30 +260,30 @@ the planned clock distribution; r18's top failed setup by 27.9 ps, because
 the route stage's clock estimate of that commit left the signal nets
 without parasitics at global route.
 
-The specification's targets against the measured results of run r28 are
-listed below.
+The specification's targets against the measured results of run r29 are
+listed below; its placement and the stages up to the route are run r28's.
 
 | Target                                   | Limit                | Measured                              | Source                  |
 |------------------------------------------|----------------------|---------------------------------------|-------------------------|
-| core_clk 1,105.92 MHz at SS, sign-off    | no violation         | partition +22.0 ps, top +4.8 ps       | r28 sign-off            |
-| Hold at FF, both modes, sign-off         | no violation         | partition +3.2 ps (wgt_credit against its -45 ps budget), top +8.3 ps (shift mode at SS +22.1 ps) | r28 sign-off |
+| core_clk 1,105.92 MHz at SS, sign-off    | no violation         | partition +22.0 ps, top +5.2 ps       | r29 sign-off            |
+| Hold at FF, both modes, sign-off         | no violation         | partition +3.2 ps (wgt_credit against its -45 ps budget), top +8.3 ps (shift mode at SS +21.9 ps) | r29 sign-off |
 | core_clk at SS, placed WNS               | >= -45 ps (5%)       | partition +7.3 ps, top -18.3 ps       | r28 placement           |
-| Request to first weight, no contention   | <= 23 cycles         | 20 cycles                             | r28 bench, workload     |
-| Weights per 1,000 core cycles            | >= 7,800 of 8,000    | 8,000                                 | r28 bench, workload     |
+| Request to first weight, no contention   | <= 23 cycles         | 20 cycles                             | r29 bench, workload     |
+| Weights per 1,000 core cycles            | >= 7,800 of 8,000    | 8,000                                 | r29 bench, workload     |
 | Partition cells, as placed               | about 26,000         | 36,998 at KEPT 12, the smallest KEPT  | r28 placement           |
 | Top cells of its own, as placed          | about 12,000         | 23,757                                | r28 placement           |
 | Block cells, as placed                   | about 116,000        | 171,749 (4 x 36,998 + 23,757)         | r28 placement           |
 | SRAM macros                              | 22                   | 22                                    | r28                     |
 | Partition utilization                    | 46%                  | 48.75% at placement (band 44 to 48%, missed) | r28, make utilization |
 | Outline                                  | about 6:1            | 688.28 x 114.75 um (6.0:1)            | r28, csm_top            |
-| Scan chains, shifted clean               | <= 600 flops         | both levels' chains on final netlists | r28, make scan-shift    |
-| SLVT share                               | <= 25% of cells      | 5.34% (partition), 15.15% (top), final | r28, make slvt-share   |
-| Mutants caught                           | 26 of 30, 14 of 20   | part 30 and 19, top 29 and 18         | r28 sign-off            |
-| RTL coverage, lines and branches         | >= 90%               | part 100% and 99.5%, top 99.6% and 98.0% | r28 sign-off         |
-| core_clk skew                            | <= 100 ps            | across both levels 54.2 ps SS, 52.4 ps TT, 64.5 ps FF | r28, make flat-timing |
-| Static IR drop                           | 0.5% part, 2.5% top  | partition 0.36%, top 2.14%            | r28 sign-off            |
-| RC correlation                           | 10% for 90% of nets  | C 62.1% (partition), 66.4% (top)      | r28, make rc-correlation |
-| Flat timing across both levels           | no violation         | setup +4.8 ps; hold +6.9 ps at FF, +28.7 and +16.0 ps at SS | r28, make flat-timing |
+| Scan chains, shifted clean               | <= 600 flops         | both levels' chains on final netlists | r29, make scan-shift    |
+| SLVT share                               | <= 25% of cells      | 5.34% (partition), 15.15% (top), final | r29, make slvt-share   |
+| Mutants caught                           | 26 of 30, 14 of 20   | part 30 and 19, top 29 and 18         | r29 sign-off            |
+| RTL coverage, lines and branches         | >= 90%               | part 100% and 99.5%, top 99.6% and 98.0% | r29 sign-off         |
+| core_clk skew                            | <= 100 ps            | across both levels 53.6 ps SS, 51.8 ps TT, 63.8 ps FF | r29, make flat-timing |
+| Static IR drop                           | 0.5% part, 2.5% top  | partition 0.36%, top 2.14%            | r29 sign-off            |
+| RC correlation                           | 10% for 90% of nets  | C 62.1% (partition), 66.4% (top)      | r29, make rc-correlation |
+| Flat timing across both levels           | no violation         | setup +5.2 ps; hold +6.9 ps at FF, +28.7 and +16.1 ps at SS | r29, make flat-timing |
 
 KEPT, the number of kept entries and lanes per subband-layer, is 12, the
 smallest allowed, and the partition is still 39% above its estimated size;
@@ -287,7 +298,7 @@ Known weaknesses of the verification:
   credits (csm_store.sv). Each shows only with more than four stores waiting
   in a partition's queue, which no traffic that the specification allows
   builds up, because reads hold stores for at most 5 cycles in 7.
-* One mutant of the partition survives (runs r25 and r28): the clock gate
+* One mutant of the partition survives (runs r25, r28 and r29): the clock gate
   of the egress's position buffer entry 14 enabled in every cycle in which
   the write pointer stands on it (csm_egress.sv, flight[4] stuck at 1). It
   is equivalent by reasoning, not by proof: the entry is then the next
@@ -406,7 +417,7 @@ repository; `make tech` builds the technology set-up in `build/tech`.
 | `make place LEVEL=csm_part`     | synthesis, floorplan, power grid and placement of one level     |
 | `make place-all`                | both levels: partition, its abstract views, then the top        |
 | `make cts`, `route`, `eco`, `slew`, `final` | clock tree, routing, the ECO stage, the slew stage after it and the final views of one level |
-| `make signoff`                  | both levels to GDS, sign-off of each, the project's checks and the hand-off views (2 h 15 min at THREADS=12 in run r22; outside CI) |
+| `make signoff`                  | both levels to GDS, sign-off of each, the project's checks and the hand-off views (3 h 13 min from an empty build folder at THREADS=12 in run r28; outside CI) |
 | `make views`                    | the hand-off views of both levels from their final databases, each opened by the tool that reads it |
 | `make flat-timing`, `endpoint-check`, `rc-correlation`, `slvt-share`, `utilization` | the project's own checks on final layouts |
 | `make stage-timing LEVEL=...`   | skew at SS, FF and TT of a stage's database (the clock tree by default) |
