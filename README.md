@@ -11,40 +11,26 @@ top (csm_top), closed at core_clk 1,105.92 MHz.
 
 ![csm_top routed, run r29](runs/r29_csm_top_final.png)
 
-## Run r29: the repaired RTL, signed off at both levels
+## Status: run r29, signed off at both levels
 
-The RTL of commit 06bfdc2 repairs four faults of release 1.1's, each caught
-by a test of the top's bench written from the MEKBUDA-CSM interface
-specification (record `runs/r25_make_signoff.rst`, section 1):
+The RTL is that of commit 06bfdc2. A csi reset alone stops only the
+ingress's framing: a configuration packet that the core side has begun is
+applied whole and its readback leaves whole, and drops found at the
+ingress before the reset are counted with their order breaks and flag
+clears (interface specification, section 9.2). A read of SETS counts
+every set ahead of it in packet order (section 8.1). A readback's beats
+leave in consecutive cycles, and a readback of up to 6 beats fits the free
+beats of an interval on lane group 0 (sections 7.4 and 8.2). The top's
+bench holds each of these with its own tests (tb/).
 
-* A csi reset now stops only the ingress's framing. A configuration packet
-  that the core side has begun is applied whole and its readback leaves
-  whole, and drops found at the ingress before the reset are counted with
-  their order breaks and flag clears (interface specification, section
-  9.2). Before, the reset cut such packets and lost such drops.
-* A read of SETS counts every set ahead of it in packet order (section
-  8.1). Before, it missed sets still being converted and packed.
-* A readback's beats leave in consecutive cycles, and a readback of up to
-  6 beats costs lane group 0 no weight packet (sections 7.4 and 8.2).
-  Before, a read of N addresses held the lane for 5N + 1 cycles, and
-  reads of 4 addresses every 128 cycles cost 9 of 200 weight packets.
-
-Run r25 built this RTL and missed the top's setup by 10.8 ps at SS on the
-wgt<g>_credit inputs into the partitions. The top's shift-mode stage had
-put 7 buffers on each credit net (126 ps at SS), because the partition's
-view asked 88 ps of hold of the pin at FF; that hold came from the
-partition's skid counters, whose paths have over 200 ps of setup to spare
-(records r25, section 4, and r26). The partition now takes the credit's
-hold itself, from an earliest arrival 45 ps before its mean clock arrival
-(MEKBUDA-CSM plan, section 11), and keeps the credit's setup paths out of
-hold repair and of the ECO stage's hold swaps (flow/hold_guard.tcl), so
-that the delay lands on the skid branches alone. Two runs that decided
-this were stopped after the partition (records r26 and r27). Run r28
-built it and met every timing item at both levels, but the top failed
-sign-off on two slews at SS (171.9 and 159.4 ps against 150 ps) behind two
-BUFx2 repeaters that the ECO stage's slew repair had sized with only pin
-loads on their new nets. The slew stage (flow/eco_slew.tcl, below) now
-resizes such drivers on extracted parasitics after the ECO stage.
+The partition takes the hold of its wgt_credit input itself, from an
+earliest arrival 45 ps before its mean clock arrival (MEKBUDA-CSM plan,
+section 11), and flow/hold_guard.tcl keeps the credit's setup paths out of
+hold repair and out of the ECO stage's hold swaps. After the ECO stage,
+the slew stage (flow/eco_slew.tcl, below) resizes the driver of any net
+still over the slew or capacitance limit on extracted parasitics and
+routes its nets again. How each of these came about is told in the commit
+messages and the run records (runs/index.rst, records r25 to r29).
 
 Run r29 is `RECORD=1 make signoff THREADS=12` of commit 0a14336 in run
 r28's clone and build folder (record `runs/r29_make_signoff.rst`): a first
