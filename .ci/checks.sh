@@ -51,6 +51,7 @@ step place_part      make place LEVEL=csm_part THREADS=$threads
 step floorplan_part  make check-floorplan LEVEL=csm_part THREADS=$threads
 step flow_selftest   make flow-selftest THREADS=$threads
 step scan_shift_part make scan-shift LEVEL=csm_part
+step util_part       make utilization LEVEL=csm_part UTIL_STAGES=4_place
 step synth_top       make synth LEVEL=csm_top THREADS=$threads
 
 # constraints and taps of both levels

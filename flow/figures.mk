@@ -60,12 +60,13 @@ slvt-share: tech
 # a band of 0 to 100, because the tree, hold buffers and repair add to the
 # placed density after the floorplan has been sized.
 UTIL_BAND ?=
+UTIL_STAGES ?= 4_place 6_final
 
 utilization: tech
 	@mkdir -p $(REPORTS)
 	@rm -f $(REPORTS)/$(LEVEL).util.rpt
 	@status=0; \
-	for stage in 4_place 6_final; do \
+	for stage in $(UTIL_STAGES); do \
 	  band="$(UTIL_BAND)"; [ $$stage = 6_final ] && band="0 100"; \
 	  $(FIGURES) DB=$(OUT)/$$stage.odb BAND="$$band" REPORT=$(REPORTS)/$(LEVEL).util.rpt \
 	    $(FIGURE) flow/utilization.tcl > $(REPORTS)/$(LEVEL).util.$$stage.log 2>&1 \

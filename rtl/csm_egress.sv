@@ -72,7 +72,15 @@ module csm_egress (
   // Position buffer
   // ==========================================================================
 
-  logic [47:0]             buffer [DEPTH];
+  // Entries alternate between two banks, so that the head and the entry
+  // after it always sit in different banks: each read is a mux over half of
+  // the entries.
+  localparam int BANK_DEPTH = DEPTH / 2;
+
+  logic [47:0]             bank_even [BANK_DEPTH];
+  logic [47:0]             bank_odd  [BANK_DEPTH];
+  logic [47:0]             even_out;
+  logic [47:0]             odd_out;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] second_pointer;
@@ -99,7 +107,11 @@ module csm_egress (
       weights <= {weight_odd, weight_even};
     end
 
-    assign buffer[entry] = weights;
+    if (entry % 2 == 0) begin : g_even
+      assign bank_even[entry/2] = weights;
+    end else begin : g_odd
+      assign bank_odd[entry/2] = weights;
+    end
   end
 
   function automatic logic [POINTER_BITS-1:0] wrap(input logic [POINTER_BITS-1:0] pointer,
@@ -133,8 +145,12 @@ module csm_egress (
   // a position is issued only when the buffer has room for every one in flight
   assign outstanding_next = outstanding + COUNT_BITS'(position_issue) - COUNT_BITS'(pops);
 
-  assign head = buffer[read_pointer];
-  assign next = buffer[second_pointer];
+  // Of the head and the entry after it, the even one sits at slot
+  // second_pointer / 2 and the odd one at slot read_pointer / 2.
+  assign even_out = bank_even[second_pointer[POINTER_BITS-1:1]];
+  assign odd_out  = bank_odd[read_pointer[POINTER_BITS-1:1]];
+  assign head     = read_pointer[0] ? odd_out  : even_out;
+  assign next     = read_pointer[0] ? even_out : odd_out;
 
   // ==========================================================================
   // Packet descriptors
