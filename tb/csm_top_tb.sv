@@ -10,10 +10,11 @@ module csm_top_tb;
 
   `include "csm_tb_ref.svh"
 
-  localparam int     SETTLE       = 300;
-  localparam longint WATCHDOG_NS  = 400_000;
-  localparam int     ERROR_PRINTS = 40;
-  localparam int     BEGUN_CYCLES = 15;
+  localparam int     SETTLE            = 300;
+  localparam longint WATCHDOG_NS       = 400_000;
+  localparam longint SWEEP_WATCHDOG_NS = 1_200_000;
+  localparam int     ERROR_PRINTS      = 40;
+  localparam int     BEGUN_CYCLES      = 15;
 
   // rules named by the checks that enforce them
   localparam string RULE_CSI_CONFIG = "interface specification, section 9.2: a configuration packet begun on the core side is applied whole and its readback leaves whole";
@@ -23,6 +24,7 @@ module csm_top_tb;
   localparam string RULE_RB_DENSE   = "interface specification, section 7.4: on an idle lane group 0 the beats of one readback packet leave in consecutive cycles";
   localparam string RULE_CORE_HELD  = "interface specification, sections 7.1, 9.1 and 9.3: a core reset empties the request register, so a request waiting there is never answered";
   localparam string RULE_CSI_SELECT = "interface specification, section 9.2: a csi reset abandons a set whose selection on the core side has not finished";
+  localparam string RULE_RB_SPACING = "interface specification, sections 7.4 and 7.5: reads of 1 to 4 addresses every 32 to 200 cycles, at any phase against the weight packets, cost lane group 0 no weight packet";
 
   // ==========================================================================
   // Clocks, resets and ports
@@ -168,6 +170,7 @@ module csm_top_tb;
   longint   cycle           = 0;
   longint   csi_cycle       = 0;
   int       errors          = 0;
+  longint   watchdog_ns     = WATCHDOG_NS;
   string    test_name       = "";
   string    rule            = "";
   int       rule_errors [string];
@@ -261,6 +264,7 @@ module csm_top_tb;
   int       rate_count      = 0;
   longint   rate_last       = -1;
   longint   rate_gap        = 0;
+  longint   last_header     = -1;
 
   // reset tracking
   int       core_rst_edges  = 0;
@@ -309,8 +313,10 @@ module csm_top_tb;
     $finish;
   endfunction
 
+  // A test may move the deadline on while the first wait runs.
   initial begin
     #(WATCHDOG_NS * 1ns);
+    while ($time < watchdog_ns) #((watchdog_ns - $time) * 1ns);
     fail("watchdog expired");
     finish_bench();
   end
@@ -815,6 +821,7 @@ module csm_top_tb;
         mon_req[g]  = exp_req[g].pop_front();
         mon_type[g] = 4;
         mon_len[g]  = 26;
+        if (g == 0) last_header = cycle;
         if (g == 0 && cycle >= rate_from && cycle < rate_to) begin
           rate_count++;
           if (rate_last >= 0 && cycle - rate_last > rate_gap) rate_gap = cycle - rate_last;
@@ -2247,6 +2254,8 @@ module csm_top_tb;
     foreach (read_counts[k]) readback_rate(8, read_counts[k], read_periods[k]);
     rule = "";
     read_all_registers();
+
+    readback_spacing();
   endtask
 
   task automatic test_not_ready();
@@ -2277,6 +2286,93 @@ module csm_top_tb;
     request_layer(layer);
     request_layer(64 + 22);
     wait_quiet();
+    read_all_registers();
+  endtask
+
+  // ==========================================================================
+  // Readback spacing
+  // ==========================================================================
+
+  // The first read is placed offset cycles after a weight header on lane
+  // group 0. The window opens half a packet period after a header, so that a
+  // header moved by less than 16 cycles is still counted once.
+  task automatic readback_phase(int layer, int count, int spacing, int offset);
+    int     addrs [$];
+    int     choices [4];
+    longint start;
+    longint next_read;
+    choices = '{8'h00, 8'h01, 8'h05, 8'h06};
+    for (int k = 0; k < count; k++) addrs.push_back(choices[k]);
+    wait_quiet();
+
+    // requests that outlast the window
+    for (int n = 0; n < 224; n++) put_req(layer, n % 13);
+    start = cycle;
+    while (last_header < start && cycle < start + 100) @(posedge core_clock);
+    if (last_header < start) begin
+      fail($sformatf("no weight packet on lane group 0 for a read of %0d addresses every %0d cycles from offset %0d",
+                     count, spacing, offset));
+      return;
+    end
+
+    // reads through the window
+    next_read  = last_header + offset;
+    rate_from  = last_header + 272;
+    rate_to    = rate_from + 6400;
+    rate_count = 0;
+    rate_last  = -1;
+    rate_gap   = 0;
+    while (cycle < rate_to) begin
+      if (cycle >= next_read) begin
+        put_read(addrs);
+        next_read += spacing;
+      end
+      @(posedge core_clock);
+    end
+
+    $display("readback spacing: a read of %0d addresses every %0d cycles from offset %0d, %0d weight packets in 6400 cycles, longest gap %0d",
+             count, spacing, offset, rate_count, rate_gap);
+    if (req_q.size() == 0)
+      fail($sformatf("request queue ran dry inside the window of a read of %0d addresses every %0d cycles from offset %0d",
+                     count, spacing, offset));
+    if (rate_count < 200)
+      fail($sformatf("lane group 0 carried %0d weight packets in 6400 cycles with a read of %0d addresses every %0d cycles from offset %0d, expected 200",
+                     rate_count, count, spacing, offset));
+  endtask
+
+  task automatic readback_spacing();
+    int spacings [12];
+    int offsets [$];
+    int errors_before;
+    int configurations;
+    int failed;
+
+    // The sweep runs for about 0.8 ms, past the usual watchdog.
+    watchdog_ns = SWEEP_WATCHDOG_NS;
+    spacings    = '{32, 64, 96, 128, 160, 192, 33, 45, 77, 131, 199, 200};
+
+    rule = RULE_RB_SPACING;
+    put_report(8, 1);
+    wait_settled();
+
+    // A spacing that is a multiple of the packet period keeps the phase of
+    // its first read, so four phases are tried. The others drift through all.
+    configurations = 0;
+    failed         = 0;
+    for (int count = 1; count <= 4; count++) begin
+      foreach (spacings[k]) begin
+        if (spacings[k] % 32 == 0) offsets = '{0, 8, 16, 24};
+        else                       offsets = '{0};
+        foreach (offsets[j]) begin
+          errors_before = errors;
+          readback_phase(8, count, spacings[k], offsets[j]);
+          configurations++;
+          if (errors > errors_before) failed++;
+        end
+      end
+    end
+    $display("readback spacing: %0d of %0d configurations failed", failed, configurations);
+    rule = "";
     read_all_registers();
   endtask
 
