@@ -116,13 +116,30 @@ proc hold_guard {on} {
 # short path runs through guarded objects alone cannot be repaired so; a
 # second pass without the guard then repairs what still misses hold
 # outright, at a margin of 0, and leaves the margin above it alone.
+#
+# OpenROAD stops hold repair with RSZ-3009 on a driver whose missing loads
+# are all guarded cells, since it has no load left to buffer. That driver's
+# net then joins the guard and repair starts again from where it stopped.
 proc repair_hold_guarded {args} {
   hold_guard 1
-  set failed [catch {repair_timing -hold {*}$args} message options]
-  hold_guard 0
-  if {$failed} {
-    return -options $options $message
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {repair_timing -hold {*}$args} message options]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt > 20 || ![regexp {insert_buffer failed on drvr_pin '([^']+)'} $log -> pin]} {
+      hold_guard 0
+      return -options $options $message
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    set net [$iterm getNet]
+    lappend ::hold_guard_saved [list $net [$net isDoNotTouch]]
+    $net setDoNotTouch 1
+    puts "hold_guard: [$net getName] from $pin kept out of hold repair, which stopped on it"
   }
+  hold_guard 0
   if {[info exists ::hold_guard_ports] && [llength $::hold_guard_ports]} {
     set rest [dict merge $args {-hold_margin 0}]
     repair_timing -hold {*}$rest
