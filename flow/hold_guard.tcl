@@ -112,10 +112,18 @@ proc hold_guard {on} {
   }
 }
 
+# Guarded endpoints left by hold repair are padded to this floor, in ps,
+# without the guard. It is not 0, because sign-off read the credit's hold
+# paths 0.9 ps under the ECO stage (run r29), and three of them
+# (wgt_data[58], [61] and [63]) run from wgt_credit to the flop through
+# guarded cells alone.
+set ::hold_guard_floor 3
+
 # repair_timing -hold with the guarded objects kept out. An endpoint whose
 # short path runs through guarded objects alone cannot be repaired so; a
-# second pass without the guard then repairs what still misses hold
-# outright, at a margin of 0, and leaves the margin above it alone.
+# second pass without the guard then repairs it to the floor, or to the
+# stage's own margin where that is lower, and leaves the margin above it
+# alone.
 #
 # OpenROAD stops hold repair with RSZ-3009 on a driver whose missing loads
 # are all guarded cells, since it has no load left to buffer. That driver's
@@ -141,7 +149,7 @@ proc repair_hold_guarded {args} {
   }
   hold_guard 0
   if {[info exists ::hold_guard_ports] && [llength $::hold_guard_ports]} {
-    set rest [dict merge $args {-hold_margin 0}]
-    repair_timing -hold {*}$rest
+    set floor [expr {min($::hold_guard_floor, [dict get $args -hold_margin])}]
+    repair_timing -hold {*}[dict merge $args [list -hold_margin $floor]]
   }
 }
