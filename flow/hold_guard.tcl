@@ -91,10 +91,14 @@ proc hold_guard_objects {} {
   return [list [lsort -unique $nets] [lsort -unique $insts]]
 }
 
-# Sets dont_touch on the guarded objects (1), or puts back what they had (0).
+# Sets dont_touch on the guarded objects (1), on their nets alone (nets), or
+# puts back what they had (0).
 proc hold_guard {on} {
-  if {$on} {
+  if {$on ne "0"} {
     lassign [hold_guard_objects] nets insts
+    if {$on eq "nets"} {
+      set insts {}
+    }
     set ::hold_guard_saved {}
     foreach object [concat $nets $insts] {
       lappend ::hold_guard_saved [list $object [$object isDoNotTouch]]
@@ -112,18 +116,19 @@ proc hold_guard {on} {
   }
 }
 
-# Guarded endpoints left by hold repair are padded to this floor, in ps,
-# without the guard. It is not 0, because sign-off read the credit's hold
-# paths 0.9 ps under the ECO stage (run r29), and three of them
-# (wgt_data[58], [61] and [63]) run from wgt_credit to the flop through
-# guarded cells alone.
+# Guarded endpoints left by hold repair are padded to this floor, in ps. It
+# is not 0, because sign-off read the credit's hold paths 0.9 ps under the
+# ECO stage (run r29).
 set ::hold_guard_floor 3
 
 # repair_timing -hold with the guarded objects kept out. An endpoint whose
-# short path runs through guarded objects alone cannot be repaired so; a
-# second pass without the guard then repairs it to the floor, or to the
-# stage's own margin where that is lower, and leaves the margin above it
-# alone.
+# short path runs through guarded objects alone cannot be repaired so, and
+# a second pass repairs it to the floor, or to the stage's own margin where
+# that is lower. That pass keeps the guarded nets and frees only the cells,
+# so that its buffers go on the unguarded nets into guarded cells, which
+# feed the missing endpoints alone. Unguarded, it put one buffer on the
+# credit's shared nets, which took 17 ps of setup from every wgt_data path
+# (third attempt of run r30).
 #
 # OpenROAD stops hold repair with RSZ-3009 on a driver whose missing loads
 # are all guarded cells, since it has no load left to buffer. That driver's
@@ -150,6 +155,11 @@ proc repair_hold_guarded {args} {
   hold_guard 0
   if {[info exists ::hold_guard_ports] && [llength $::hold_guard_ports]} {
     set floor [expr {min($::hold_guard_floor, [dict get $args -hold_margin])}]
-    repair_timing -hold {*}[dict merge $args [list -hold_margin $floor]]
+    hold_guard nets
+    set failed [catch {repair_timing -hold {*}[dict merge $args [list -hold_margin $floor]]} message options]
+    hold_guard 0
+    if {$failed} {
+      return -options $options $message
+    }
   }
 }
