@@ -119,16 +119,62 @@ proc hold_guard {on} {
 # Guarded endpoints left by hold repair are padded to this floor, in ps. It
 # is not 0, because sign-off read the credit's hold paths 0.9 ps under the
 # ECO stage (run r29).
-set ::hold_guard_floor 3
+set ::hold_guard_floor   3
+set ::hold_guard_padding BUFx2_ASAP7_75t_R
+
+proc hold_guard_slack {pin min_max} {
+  set paths [find_timing_paths -to $pin -path_delay $min_max]
+  if {![llength $paths]} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Pads each endpoint under the floor with buffers on its own input pin, at
+# most 4, while its setup slack stays above setup_margin.
+proc hold_guard_pad {floor setup_margin} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set added 0
+  set index 1
+  # Paths found before an insertion are stale after it: keep names only.
+  set names [lmap path [find_timing_paths -path_delay min -slack_max $floor -group_path_count 1000 -endpoint_path_count 1] {
+    get_full_name [get_property $path endpoint]
+  }]
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    lassign [[$iterm getInst] getLocation] x y
+    for {set count 0} {$count < 4} {incr count} {
+      set hold  [hold_guard_slack $pin min]
+      set setup [hold_guard_slack $pin max]
+      if {$hold >= $floor || $setup < $setup_margin + 20} {
+        break
+      }
+      while {[$block findInst hold_pad$index] ne "NULL" || [$block findNet hold_pad_net$index] ne "NULL"} {
+        incr index
+      }
+      insert_buffer -buffer_cell $::hold_guard_padding -load_pins [list $name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name hold_pad$index -net_name hold_pad_net$index
+      incr added
+    }
+    puts [format "hold_guard: %s padded with %d buffers, hold %.1f ps, setup %.1f ps" \
+            $name $count [hold_guard_slack $pin min] [hold_guard_slack $pin max]]
+  }
+  return $added
+}
 
 # repair_timing -hold with the guarded objects kept out. An endpoint whose
-# short path runs through guarded objects alone cannot be repaired so, and
-# a second pass repairs it to the floor, or to the stage's own margin where
-# that is lower. That pass keeps the guarded nets and frees only the cells,
-# so that its buffers go on the unguarded nets into guarded cells, which
-# feed the missing endpoints alone. Unguarded, it put one buffer on the
-# credit's shared nets, which took 17 ps of setup from every wgt_data path
-# (third attempt of run r30).
+# short path runs through guarded objects alone cannot be repaired so. It
+# is padded to the floor, or to the stage's own margin where that is lower,
+# by buffers on its own input pin, which slow no other path. Repair without
+# the guard put one buffer on the credit's shared nets, which took 17 ps of
+# setup from every wgt_data path (third attempt of run r30), and with the
+# guarded nets kept it left wgt_data[61] at -4.3 ps after the ECO stage's
+# route (fifth attempt).
 #
 # OpenROAD stops hold repair with RSZ-3009 on a driver whose missing loads
 # are all guarded cells, since it has no load left to buffer. That driver's
@@ -155,11 +201,7 @@ proc repair_hold_guarded {args} {
   hold_guard 0
   if {[info exists ::hold_guard_ports] && [llength $::hold_guard_ports]} {
     set floor [expr {min($::hold_guard_floor, [dict get $args -hold_margin])}]
-    hold_guard nets
-    set failed [catch {repair_timing -hold {*}[dict merge $args [list -hold_margin $floor]]} message options]
-    hold_guard 0
-    if {$failed} {
-      return -options $options $message
-    }
+    set setup_margin [expr {[dict exists $args -setup_margin] ? [dict get $args -setup_margin] : 0}]
+    hold_guard_pad $floor $setup_margin
   }
 }
