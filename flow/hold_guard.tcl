@@ -173,8 +173,8 @@ proc hold_guard_pad {floor setup_margin} {
 # by buffers on its own input pin, which slow no other path. Repair without
 # the guard put one buffer on the credit's shared nets, which took 17 ps of
 # setup from every wgt_data path (third attempt of run r30), and with the
-# guarded nets kept it left wgt_data[61] at -4.3 ps after the ECO stage's
-# route (fifth attempt).
+# guarded nets kept it left wgt_data[61] at -4.3 ps after the detailed
+# route (a trial on the fourth attempt's routed partition).
 #
 # OpenROAD stops hold repair with RSZ-3009 on a driver whose missing loads
 # are all guarded cells, since it has no load left to buffer. That driver's
