@@ -13,14 +13,14 @@ MEKBUDA-CSM holds the compressed channel state of one 64T64R sector. The SoC
 carries one instance of csm_top per sector, three in all. Each instance
 stands between its channel estimator to the north and its precoder block to
 the south. Its ports, packets and registers are given in the MEKBUDA-CSM
-interface specification. Figures in this document come from run r14,
-``make signoff`` from a clean checkout of commit be526c2, unless another
-run is named. Release 1.1, run r22 (``make signoff`` from a clean
-checkout of commit 8188d70), built the same partition, byte for byte in its
-netlist, and a top with a new clock distribution, repair at global route
-and hold repair with new cells after routing, but the same floorplan,
-pins and power grid; its clock figures and sign-off status are given in
-sections 3.2 and 9.
+interface specification. The hand-off views (section 8) and the sign-off
+status (section 9) come from run r29, ``RECORD=1 make signoff THREADS=12``
+of commit 0a14336, whose layout stages up to the route were built from an
+empty build folder at commit 1c8d50f (run r28) with the same inputs. Other
+figures name their run where it is an earlier one. The RTL has changed
+since run r29 in the egress's position buffer alone (commit d5b6a88),
+whose read multiplexers are smaller. The ports are unchanged, and views of
+that RTL have not yet been built.
 
 The block is built in two levels, given in the table below. The outline is
 fixed at RTL freeze and is derived in the MEKBUDA-CSM plan, section 8.2.
@@ -267,26 +267,27 @@ the functional mode holds it at 0. In shift mode the test ports are timed
 against scan_clk with half its period as budget.
 
 The block has 48 chains, given in the table below with their lengths in
-run r14. Chains 10g to 10g+9 run through u_part<g>.
+run r29. Chains 10g to 10g+9 run through u_part<g>.
 
 =========  ===================  ==========  ===================================  =================
 Chains     Logic                Clock       Flops in a chain                     Flops
 =========  ===================  ==========  ===================================  =================
-0 to 39    u_part0 to u_part3   core_clk    535 in chains 0, 10, 20 and 30,      5,341 a partition
-                                            534 in the others
-40 to 45   top logic            core_clk    515 in chain 40, 514 in the others   3,085
-46 and 47  top logic            csi_clk     165                                  330
+0 to 39    u_part0 to u_part3   core_clk    554 in chains 10g to 10g+4,          5,535 a partition
+                                            553 in the others
+40 to 45   top logic            core_clk    550 in chains 40 to 42, 549 in the   3,297
+                                            others
+46 and 47  top logic            csi_clk     169                                  338
 =========  ===================  ==========  ===================================  =================
 
-A full load of the longest chain (535 flops) takes 5.35 us at 100 MHz. The
+A full load of the longest chain (554 flops) takes 5.54 us at 100 MHz. The
 SRAM macros, the flops of the two reset synchronizers and the four
 weight-port mask registers are not on the chains, so scan does not test
-the memories. In run r14 ``make scan-shift`` shifted patterns unchanged
+the memories. In run r29 ``make scan-shift`` shifted patterns unchanged
 through the 10 chains of the final partition and the 8 chains of the final
 top.
 
 Functional traffic in test mode has been simulated on the final netlists
-of run r14. The top bench's test reset_core ends with test_mode at 1 and
+of run r29. The top bench's test reset_core ends with test_mode at 1 and
 scan_en at 0, so that both clock domains run on scan_clk while requests
 and weight packets pass. ``make testmode-netlist`` builds the bench with
 Verilator on the netlists in place of the RTL, at the partition level with
@@ -302,7 +303,7 @@ to static timing.
 ``make views`` writes the hand-off views of both levels from their final
 databases into build/views/csm_top/ and build/views/csm_part/, the
 partition first. The final databases must come from ``make final ECO=1``.
-``make signoff`` runs it after both sign-offs, and the views of run r14
+``make signoff`` runs it after both sign-offs, and the views of run r29
 were built that way. Their check (views.rpt) passed 12 of 12 views at each
 level. The views of csm_top are given in the table below. Those of the
 partition have the same form, named csm_partition.
@@ -335,22 +336,23 @@ is read once for each instance.
 9 Sign-off status
 =================
 
-Both sign-off verdicts of run r22 (release 1.1) read SIGNOFF PASS, with 28
-checks passed at csm_part and 29 at csm_top. The block is still not signed
-off, because ``make signoff`` also runs the project's own checks on the
-final layouts, and 2 of its 26 steps failed: the RC correlation at both
-levels. The results are given in the table below.
+The block is not signed off. Both sign-off verdicts of run r29 read
+SIGNOFF PASS, with 28 checks passed at csm_part and 29 at csm_top, but
+``make signoff`` also runs the project's own checks on the final layouts,
+and 3 of its 26 steps failed: the RC correlation at both levels and the
+partition's utilization at placement. The results are given in the table
+below.
 
 =====================  ===============================================  ===========
-Check                  Run r22                                          Verdict
+Check                  Run r29                                          Verdict
 =====================  ===============================================  ===========
-csm_part sign-off      28 passed; setup +23.6 ps (SS), hold +7.0 ps     PASS
-                       (FF), IR drop 0.35%, 44.72 mW
-csm_top sign-off       29 passed; setup +12.9 ps (SS), hold +9.2 ps     PASS
-                       (FF) and +6.1 ps in shift mode (SS), port skew
-                       20.7 ps at FF (limit 45.2 ps), IR drop 2.12%,
-                       201.6 mW
-csm_top levels         follows the partition's verdict                  PASS
+csm_part sign-off      28 passed; setup +22.0 ps (SS), hold +3.2 ps     PASS
+                       (FF) from wgt_credit against its earliest
+                       arrival of -45 ps, IR drop 0.36%, 45.04 mW
+csm_top sign-off       29 passed; setup +5.2 ps (SS), hold +8.3 ps      PASS
+                       (FF) and +8.3 ps in shift mode (FF), port skew
+                       42.8 ps at FF (limit 45.2 ps), IR drop 2.14%,
+                       203.07 mW
 hand-off views         12 of 12 at each level                           PASS
 test-mode run          the top bench's test-mode traffic on both        PASS
                        levels' final netlists
@@ -358,25 +360,22 @@ scan shift             10 and 8 chains of the final layouts             PASS
 four-state reset       1,033 cycles                                     PASS
 endpoint check         no endpoint that met its global-route margin     PASS
                        fails sign-off, at either level
-flat timing            functional setup +9.0 ps at SS and hold +7.0 ps  PASS
-                       at FF, shift-mode hold +7.0 ps at FF; skew as
-                       in section 3.2
-clock report           partition pins within 9.6 ps at SS, 9.1 ps at    PASS
-                       TT and 8.8 ps at FF, against 15 ps
+flat timing            functional setup +5.2 ps at SS, hold +6.9 ps at  PASS
+                       FF in both modes, +28.7 and +16.1 ps at SS;
+                       core_clk skew 53.6, 51.8 and 63.8 ps at SS, TT
+                       and FF
+clock report           partition pins within 10.3 ps at SS, 9.9 ps at   PASS
+                       TT and 9.8 ps at FF, against 15 ps
 RC correlation         R within 10% of OpenRCX for 100% of nets over    FAIL
-                       20 um at both levels, C for 66.2% (part) and
-                       67.1% (top), against 90%
-SLVT share             5.33% (part), 13.62% (top), limit 25%            PASS
-utilization            47.53% placed, 49.59% final (part)               PASS
+                       20 um at both levels, C for 62.1% (part) and
+                       66.4% (top), against 90%
+SLVT share             5.34% (part), 15.15% (top), limit 25%            PASS
+utilization            48.75% placed (part), band 44 to 48%             FAIL
 =====================  ===============================================  ===========
 
-The top's shift-mode hold at SS (+6.1 ps) has little to spare: r19's
-clock tree, which the clock-tree stage built once before it ordered its
-roots by database id, moved it by 7.1 ps and flat setup by 6.8 ps, while
-four routes of r22's tree stayed within 2.0 ps (records r21, r22 and
-r24; r24, a clean run of a later commit with r22's build, signed off both
-levels again with top setup +12.4 ps and shift-mode hold +5.9 ps at SS).
-The open items are the C correlation at both levels and the cell counts
-over plan (36,207 placed cells in the partition and 22,954 of the top's
-own, against about 26,000 and 12,000 planned). Each is recorded in
-signoff/pending.
+The present RTL (commit d5b6a88) places the partition at 47.85%, inside
+the band, and has not yet been taken through a whole ``make signoff``.
+The other open items are the cell counts over plan (36,998 placed cells
+in the partition of run r29 and 23,757 of the top's own, against about
+26,000 and 12,000 planned) and the plan's stage margins that are missed.
+Each is recorded in signoff/pending.

@@ -84,6 +84,9 @@ r28    1c8d50f     csm_part  sign-off     +22.0      0         +3.2    0        
 r28    1c8d50f     csm_top   placement    -18.3      -431.6    n/r     n/r       n/r    23,757    n/r
 r28    1c8d50f     csm_top   glob. route  +39.2      0         +16.0   0         n/r    n/r       n/r
 r28    1c8d50f     csm_top   sign-off     +4.8       0         +8.3    0         0      27,787    3,798 / 78,114
+r30    55fb398     csm_part  placement    +22.6      0         n/r     n/r       n/r    36,058    5,253 / 14,475
+r30    55fb398     csm_part  glob. route  +17.1      0         +12.0   0         n/r    n/r       n/r
+r30    55fb398     csm_part  sign-off     +27.9      0         +5.1    0         0      38,269    5,449 / 14,475
 =====  ==========  ========  ===========  =========  ========  ======  ========  =====  ========  ========================
 
 n/r: not reached by the run. +: the RTL of that commit with the back-end
@@ -133,9 +136,10 @@ Run r16's top hold is likewise the worst of both modes (shift mode at SS).
 * r27_credit_guard.rst: the credit's port nets kept out of hold repair; the partition's view asks 28 ps less hold of the pin at FF but 17 ps more setup at SS, after the ECO stage's hold swaps slowed the port buffer and the deliver gate (stopped at the top's placement).
 * r28_make_signoff.rst: make signoff with the credit's hold taken in the partition and its setup paths kept out of hold repair; csm_part SIGNOFF PASS (+22.0 / +3.2 ps), csm_top SIGNOFF FAIL on two slews at SS (171.9 and 159.4 ps against 150 ps) with every timing item met (setup +4.8 ps, hold +8.3 ps), flat timing met.
 * r29_make_signoff.rst: make signoff with the slew stage after the ECO stage, in r28's build (the ECO stages' databases byte for byte as r28's); the top's two slews mended by BUFx4 and BUFx3 drivers; SIGNOFF PASS at both levels (partition +22.0 / +3.2 ps, top +5.2 / +8.3 ps), flat timing met; open: RC correlation, partition utilization, stage margins.
+* r30_partition.rst: the egress's 16 positions in two banks (partition placed at 47.85%, inside its band); four clean runs of make signoff stopped in the partition's layout while the hold guard was mended for the new short paths from wgt_credit; the partition built alone from a clean checkout, SIGNOFF PASS (+27.9 / +5.1 ps, 47.85% placed); the top not built on this RTL.
 * r10_top_shift_taps.rst: the top rebuilt with register arrays mapped word by word, shift-mode hold repair, repeated port taps and threshold swaps in its ECO stage.
 
-runs/signoff.csv holds the main figures of both levels' r29 sign-off. It is written by ``signoff run NAME.toml --record``
+runs/signoff.csv holds the main figures of the partition's r30 sign-off and the top's r29 sign-off. It is written by ``signoff run NAME.toml --record``
 and is not edited by hand. The r09 sign-off row gives the worst hold of
 either mode (shift mode at FF); its functional hold is -5.4 ps. Run r10's
 sign-off was made without --record, so its record check failed on the

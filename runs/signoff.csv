@@ -1,18 +1,18 @@
 name,figure,value
 csm_part,bench_part_first_weight_cycles,17
 csm_part,bench_part_weights_per_kcycle,2000
-csm_part,cell_area_um2,5545.62
+csm_part,cell_area_um2,5448.63
 csm_part,core_area_um2,14475
 csm_part,die_area_um2,15009.8
 csm_part,excepted_endpoints,20
 csm_part,exceptions,6
-csm_part,hold_slack_ns,0.003155
+csm_part,hold_slack_ns,0.005132
 csm_part,period_ns,0.90422
-csm_part,power_mw,45.0373
-csm_part,setup_slack_ns,0.021999
-csm_part,synth_cells,36730
+csm_part,power_mw,44.6048
+csm_part,setup_slack_ns,0.027875
+csm_part,synth_cells,35672
 csm_part,timed_endpoints,23082
-csm_part,wire_length_um,209874
+csm_part,wire_length_um,203089
 csm_top,bench_first_weight_cycles,20
 csm_top,bench_weights_per_kcycle,8000
 csm_top,cell_area_um2,3798.34
